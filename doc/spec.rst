@@ -1,0 +1,489 @@
+SSB beam analyzer specification
+===============================
+
+The SSB beam analyzer (``ssba``) measures each SS/PBCH block (SSB) that the
+FFT engine delivers. It keeps the 398 PSS, SSS and PBCH DMRS resource
+elements (REs) of the block, finds the DMRS index, fits gain, timing and
+frequency against a regenerated reference and sends one 256-bit record per
+SSB with the power and the EVM numerator and denominator. The block is one
+flat hard macro in ASAP7 with one clock ``clk`` at 941 ps (1.0625 GHz) and
+eight ``fakeram_256x64`` macros. The chip carries two copies, one per receive
+path.
+
+The measurement follows the controlled sine-wave fitting method of "A
+Low-Cost Output Response Analyzer for the Built-in-Self-Test Sigma-Delta
+Modulator Based on the Controlled Sine Wave Fitting Method" (Sections II and
+III): one pass fits the gain against an ideal reference, and the next pass
+accumulates the residual power through the same accumulators. The host takes
+the ratio. The sequences follow 3GPP TS 38.211 (Section 7.4.2 for PSS, SSS and
+the PBCH DMRS, Section 7.4.3 for the SS/PBCH block layout and Section 5.2.1
+for the Gold sequence).
+
+Ports, the configuration beat, the record and the behaviour at every
+conflict are in the interface specification (``doc/interface.rst``). This
+document covers the measurement, the units, the pipeline and the physical
+plan. The NumPy model in ``model/`` is the bit-exact reference for every
+number below.
+
+Data flow
+---------
+
+Data flows west to east:
+
+1. ``ssba_ingest`` takes the RE stream, decodes configuration beats, keeps
+   the 398 REs of an SSB, packs them two to a word and writes them into the
+   slot's two banks.
+2. ``ssba_store`` holds eight ``ssba_sram`` wrappers (one ``fakeram_256x64``
+   each), the write port and two read ports.
+3. ``ssba_seq`` runs the passes over a filled slot, issues the read addresses
+   with their per-word tags, computes the gain, and drives the shared
+   ``ssba_cordic`` for the timing and frequency corrections.
+4. ``ssba_refgen`` rebuilds the PSS, SSS and DMRS reference, four REs a
+   cycle, and all eight DMRS hypotheses in the search pass.
+5. Four ``ssba_lane`` instances derotate one RE each per cycle with a phasor
+   from ``ssba_phasor``, remove the reference and accumulate.
+6. ``ssba_search`` scores the eight DMRS hypotheses at once.
+7. ``ssba_report`` takes the finished sums into its record buffer and sends
+   the record as four 64-bit beats.
+
+``ssba_clock_gate`` wraps the ICG cell, and ``ssba_reset`` is the registered
+reset fan-out.
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of lanes. Two SRAM reads a cycle give four REs, so
+``LANES`` = 4 consumes every word read. Six lanes would need a third read a
+cycle, which two banks a slot cannot give, so the store limits the range that
+the requirements accept (two to six) to two to four. The RTL is built and
+verified at ``LANES`` = 4 only. The value that trial synthesis chose, and the
+cell count per unit, are in ``runs/``.
+
+Resource elements and memories
+------------------------------
+
+An SSB arrives as 240 data beats after its configuration beat: four OFDM
+symbols (l = 0 to 3) of 240 subcarriers (k = 0 to 239), symbol-major and
+subcarrier ascending. Beat b carries subcarriers 4(b mod 60) to
+4(b mod 60) + 3 of symbol floor(b/60). The kept REs are:
+
+======  ================================  =====
+symbol  signal and subcarriers             REs
+======  ================================  =====
+0       PSS, k = 56 to 182                 127
+1       DMRS, k = v + 4j, j = 0 to 59      60
+2       SSS, k = 56 to 182                 127
+2       DMRS, k = v + 4j, j = 0 to 11      12
+2       DMRS, k = 192 + v + 4j, j = 0..11  12
+3       DMRS, k = v + 4j, j = 0 to 59      60
+======  ================================  =====
+
+Here v = N_ID mod 4 (TS 38.211, Section 7.4.3.1). Every RE is Q1.15: I in the
+low half of its 32-bit field, Q in the high half.
+
+Slot s (0 to 3) owns bank 2s (even) and bank 2s+1 (odd), so ingest into one
+slot and passes over another never meet on a bank. Each bank word holds two
+REs: the lower subcarrier in bits [31:0], the next in bits [63:32]. Each bank
+uses words 0 to 99:
+
+=======  ==============================  ==============================
+words    even bank                       odd bank
+=======  ==============================  ==============================
+0..63    PSS, RE n = k - 56 in word n/2   SSS, same placement
+64..93   DMRS symbol 1, j in word 64+j/2  DMRS symbol 3, same placement
+94..99   DMRS symbol 2 lower, j in 94+j/2 DMRS symbol 2 upper, same
+=======  ==============================  ==============================
+
+Word 63 holds n = 126 in its low half and a pad RE (written as zero) in its
+high half. Word i of the even bank and word i of the odd bank hold the same
+subcarriers two symbols apart for i = 0 to 93 (PSS with SSS, symbol-1 DMRS
+with symbol-3 DMRS). Words 94 to 99 pair the lower and upper DMRS of symbol 2,
+which lie in one symbol 192 subcarriers apart, so they are left out of the
+cross-symbol sum. Adjacent REs in a word are one subcarrier apart for PSS and
+SSS and four apart for DMRS.
+
+The ``fakeram_256x64`` is single-port, 256 x 64, with read data 218 ps after
+the clock edge. Its Liberty is typical-only, so its arcs carry a 10% derate in
+every mode. The platform's simulation model ORs each write into the old word
+and starts unknown, so every simulation and sign-off use the project's own
+behavioural model, ``tb/fakeram_256x64_model.sv`` (plain write, registered
+read data, and read data held when the macro is not enabled).
+
+Ingest rate
+-----------
+
+Across k = 56 to 183 of symbols 0 and 2 (beats 14 to 45 and 134 to 165) every
+beat carries four REs of one signal: two words for one single-port bank.
+``re_tready`` is therefore low in the cycle after each accepted beat of those
+spans, and one beat is taken every second cycle there. The pattern follows
+from the beat count, so ``re_tready`` stays a register output. At full input
+rate an SSB takes 241 + 64 = 305 cycles to ingest, configuration beat
+included.
+
+Reference sequences
+-------------------
+
+All sequences are those of TS 38.211, Section 7.4.2, with N_ID = 3 N_ID1 +
+N_ID2:
+
+* PSS: d(n) = 1 - 2x(m), m = (n + 43 N_ID2) mod 127, x(i+7) = (x(i+4) + x(i))
+  mod 2, x(6..0) = 1110110.
+* SSS: d(n) = (1 - 2x0((n + m0) mod 127)) (1 - 2x1((n + m1) mod 127)), m0 =
+  15 floor(N_ID1/112) + 5 N_ID2, m1 = N_ID1 mod 112, x0(i+7) = (x0(i+4) +
+  x0(i)) mod 2, x1(i+7) = (x1(i+1) + x1(i)) mod 2, x0(0..6) = x1(0..6) =
+  1000000.
+* DMRS of hypothesis h (0 to 7): r(m) = ((1 - 2c(2m)) + j(1 - 2c(2m+1)))/sqrt(2),
+  m = 0 to 143, with c the length-31 Gold sequence of TS 38.211, Section 5.2.1
+  (N_C = 1600), c_init = 2^11 (h+1)(floor(N_ID/4)+1) + 2^6 (h+1) + (N_ID mod
+  4). m runs over symbol 1 (0 to 59), symbol 2 lower (60 to 71), symbol 2 upper
+  (72 to 83) and symbol 3 (84 to 143). The hypothesis is the 3-bit index
+  i_SSB of the 8-beam case, so all eight values are searched.
+
+The reference value r of an RE is a complex Q1.15 pair:
+
+=========  =====================  =====================
+RE         I                      Q
+=========  =====================  =====================
+PSS, SSS   +23170 for d = +1,     0
+           -23170 for d = -1
+DMRS       +16384 if c(2m) = 0,   +16384 if c(2m+1) = 0,
+           else -16384            else -16384
+pad        0                      0
+=========  =====================  =====================
+
+Both kinds have |r|^2 close to 0.5 (23170^2 and 2 x 16384^2 differ by 4 parts
+in 10^5), so one gain serves all REs. One gain for all 398 REs assumes equal
+PSS, SSS and DMRS energy per RE: a boosted PSS (allowed by 3GPP TS 38.213,
+Section 4.1) raises the reported EVM. This is a known limitation.
+
+The reference generator steps each sequence with its own shift register.
+PSS and SSS registers are loaded from 7-bit windows of the base sequences at
+m, m0 and m1 and advance two steps a word. The DMRS x2 register of the Gold
+sequence is loaded through fixed GF(2) matrices that advance c_init by 1600,
+1744 and 1768 steps (c index 0, 144 and 168), and x1 from the matching
+constant states. The even stream then runs from c(0) for symbol 1 and the
+lower half of symbol 2; the odd stream runs from c(168) for symbol 3 and is
+reloaded at c(144) for the upper half of symbol 2. Each advances four steps a
+word. The matrices, windows and states are constants in
+``rtl/ssba_tables_pkg.sv``, which ``model/gen_tables.py`` writes.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``rnd(x, s)`` is round half up by s bits,
+``(x + 2^(s-1)) >>> s``, where ``>>>`` is the arithmetic shift (floor).
+
+=====================  ======  =============  ===============================
+quantity               bits    LSB            definition
+=====================  ======  =============  ===============================
+RE y                   16+16   2^-15          Q1.15 input
+phase phi              24      2^-24 turn     tau k + nu l mod 2^24
+phasor (c, s)          16+16   2^-15          quarter-wave table
+derotated z            18+18   2^-16          rnd(y conj(P), 14)
+removed m              18+18   2^-16          rnd(z conj(r), 15)
+scaled reference q     18+18   2^-16          rnd(g r, 15)
+residual e             19+19   2^-16          z - q
+gain g                 18+18   2^-16          see Gain
+sums                   48      product LSB    wrap at 48 bits
+tau, nu                24      2^-24 turn     per subcarrier, per symbol
+=====================  ======  =============  ===============================
+
+First-level products (RE times phasor, and the reference products z conj(r)
+and g r) are rounded half up to 18 bits. Second-level products (slope and
+cross products, squares) enter the 48-bit sums at full width: rounding them
+to 18 bits would turn any residual below about 9% EVM at -24 dBFS into zero.
+The largest residual sum, 398 REs of |e|^2 up to 2^35, stays below 2^43.6.
+
+Phasor
+------
+
+The phase phi of an RE is (tau k + nu l) mod 2^24 with the k and l of that RE.
+Its top 12 bits select the phasor: quadrant a = phi[23:22] and index i =
+phi[21:12]. The table is half-step, T(i) = round(32767 sin((i + 1/2) pi/2048))
+for i = 0 to 1023, so no entry is +1.0 and phase 0 gives a full-size phasor
+(T(1023) = 32767, T(0) = 25). With u = T(i) and w = T(1023 - i):
+
+========  ===  ===
+quadrant  c    s
+========  ===  ===
+0         w    u
+1         -u   w
+2         -w   -u
+3         u    -w
+========  ===  ===
+
+The derotated RE is z = rnd(y conj(P), 14) with P = c + js:
+z_I = rnd(y_I c + y_Q s, 14), z_Q = rnd(y_Q c - y_I s, 14). The half step
+rotates every RE by the same 0.044 degrees, which the complex gain absorbs.
+
+Passes
+------
+
+A pass reads words w = w0 to w1 of both banks of one slot, one pair a cycle
+with no gap, and sends every word down the lanes with a pass tag (one bit,
+toggled every pass), its kind and its word index. Each RE's k and l are
+derived from w and v:
+
+=======  =============================  ======================  =========
+w        even word (lanes 0, 1)          odd word (lanes 2, 3)   spacing d
+=======  =============================  ======================  =========
+0..63    k = 56 + 2w, +1; l = 0         k as even; l = 2        1
+64..93   k = v + 8(w-64), +4; l = 1     k as even; l = 3        4
+94..99   k = v + 8(w-94), +4; l = 2     k = 192 + even k; l = 2 4
+=======  =============================  ======================  =========
+
+The segment starts are w = 0, 64 and 94. The pass kinds are:
+
+* fit: for every RE, m = rnd(z conj(r), 15). The correlation C = sum of m.
+  The slope products are m_b conj(m_a) for every pair of consecutive REs of
+  one bank stream and one segment, inside a word (high RE times conjugate low
+  RE) and across words (low RE of word w times conjugate high RE of word
+  w-1, except at a segment start). They go to S1 where d = 1 and to S4 where
+  d = 4. The cross product is m_odd conj(m_even) for the two REs of one half
+  of a word pair, for w = 0 to 93 only, and goes to X. A pad RE has r = 0, so
+  m = 0 and its products vanish.
+* residual: q = rnd(g r, 15), e = z - q. E = sum of |e|^2 and P = sum of
+  |q|^2.
+* search: for every hypothesis h, C_h = sum of z conj(r_h / 16384) over the
+  DMRS words 64 to 99. r_h / 16384 is (plus or minus 1) + j(plus or minus 1),
+  so the products are exact sums of z's components.
+
+Every sum is over the REs of all four lanes and wraps at 48 bits.
+
+Measurement schedule
+--------------------
+
+The configured iteration count N runs 1 to 4 (0 is taken as 1, above 4 as
+4). With tau_1 = nu_1 = 0:
+
+1. Iteration 1, fit pass over words 0 to 63 (PSS and SSS), then the gain g_1
+   once the pass has drained, then the residual pass over words 0 to 63.
+   The CORDIC turns iteration 1's sums into tau_2 and nu_2 during that
+   residual pass.
+2. The search pass over words 64 to 99 with tau_2 and nu_2. Once it has
+   drained, the largest score gives the DMRS index.
+3. Iterations i = 2 to N: fit pass over words 0 to 99 with the chosen
+   hypothesis, drain, gain g_i, residual pass over words 0 to 99. The CORDIC
+   gives tau_(i+1) and nu_(i+1) during the residual pass, and fit pass i+1
+   follows residual pass i with no gap, because only the gain waits for a
+   drain.
+
+The DMRS index can only be searched once timing is roughly corrected: a
+coherent sum over 240 subcarriers cancels itself at a timing offset near 1/240
+of a symbol (about 140 ns at 30 kHz), and the wrong hypothesis then wins. So
+iteration 1 fits PSS and SSS alone.
+
+The record carries E and P of residual pass N, the gain g_N, the index, and
+tau_(N+1) and nu_(N+1), the estimate after the last fit pass. With N = 1 the
+EVM covers PSS and SSS only.
+
+Gain
+----
+
+The gain is the correlation sum times the fixed reciprocal of the reference
+energy, rounded half to even:
+
+* C is saturated to 27 bits, [-2^26, 2^26 - 1], for each component.
+* g = rhe(C R / 2^24), with R = 132104 (round(2^25/254)) after a fit pass
+  over words 0 to 63 and R = 84308 (round(2^25/398)) after one over words 0
+  to 99. rhe rounds half to even.
+* g is saturated to 18 bits, [-2^17, 2^17 - 1], per component.
+
+The reported power is |g|^2 = g_I^2 + g_Q^2 (36 bits, LSB 2^-32). The mean
+received RE power is 0.5 |g|^2, since |r|^2 is 0.5.
+
+Timing and frequency
+--------------------
+
+One CORDIC vectors each of S1, S4 and X into an angle, in 24-bit turn units,
+exactly as follows for a sum (x, y):
+
+1. Normalize. b is the bit length of (|x| OR |y|) (|-2^47| is taken as 2^47).
+   If b = 0 the angle is 0. If b > 30, both are shifted right arithmetically
+   by b - 30, else left by 30 - b.
+2. If x < 0, (x, y) becomes (-x, -y) and the angle starts at 2^23, else at 0.
+3. For i = 0 to 19, with 34-bit x and y: if y >= 0, (x, y) becomes
+   (x + (y >>> i), y - (x >>> i)) and the angle adds A_i, else (x - (y >>>
+   i), y + (x >>> i)) and the angle subtracts A_i, with A_i = round(atan(2^-i)
+   2^24 / 2 pi) = 2097152, 1238021, 654136, 332050, 166669, 83416, 41718,
+   20860, 10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+4. The angle wraps to 24 bits and is read as signed.
+
+With a1, a4 and aX the angles of S1, S4 and X:
+
+* after a fit pass over words 0 to 63, dtau = a1;
+* after a fit pass over words 0 to 99, dtau = (4 a1 + 3 a4 + 8) >>> 4, the
+  spacing-1 estimate weighted 1/4 and the spacing-4 estimate (a4/4) weighted
+  3/4, close to the inverse of their variances;
+* dnu = (aX + 1) >>> 1, since the cross pairs lie two symbols apart;
+* tau and nu add dtau and dnu and wrap at 24 bits.
+
+The two slopes are kept apart: pooled, 126 pairs at spacing 1 and 72 at
+spacing 4 gave 2.09 times the slope and the loop diverged. Pairs across word
+boundaries double the spacing-1 pairs and let the inner noise terms cancel
+along each segment, so the slope noise, and the EVM that it adds after
+derotation, fall well below those of pairs inside words alone.
+
+DMRS search
+-----------
+
+After the search pass, each hypothesis gets the score s_h = (C_hI >>> 8)^2 +
+(C_hQ >>> 8)^2, with each shifted component saturated to 18 bits. The index
+is the h with the largest score, the lowest h on a tie. The scores are formed
+one hypothesis a cycle with one pair of multipliers.
+
+Throughput
+----------
+
+Per SSB at four lanes, with D = 12 cycles of drain and gain between a fit and
+a residual pass, and after the search:
+
+==================================================  ===========
+step                                                cycles
+==================================================  ===========
+set-up of the reference generator                   4
+iteration 1: fit (64), drain and gain, residual (64) 140
+search (36), drain and scoring                       56
+iterations 2 to N: fit (100), drain, residual (100)  212 each
+final drain and record hand-over                     16
+total at N = 4                                       about 852
+==================================================  ===========
+
+The next SSB's passes start once the report unit has taken the previous
+record, so the steady-state period at N = 4 is the above while ingest keeps
+up (305 cycles). The goal is at most 1,000 cycles per SSB at four lanes (2,000
+at two lanes), measured by the bench's workload run as ``FIGURE ssb_cycles
+N``: the mean cycles between consecutive record starts over the steady part
+of a sustained run at N = 4.
+
+Pipeline
+--------
+
+Stages are counted in clock edges from the address register (A0) to the
+accumulator update. The lane budget is at most ten.
+
+=====  ================================================================
+stage  action
+=====  ================================================================
+A0     address register with the word's tags (``ssba_seq``)
+A1     SRAM captures the address; lane phase register phi = tau k + nu l
+A2     read register behind the 4:1 bank mux (``ssba_store``); phasor
+       register
+A3     four 16x16 partial products of y conj(P)
+A4     z, rounded to 18 bits
+A5     four partial products of z conj(r) (fit) or g r (residual)
+A6     m or q, rounded to 18 bits
+A7     operands: m and its neighbours (fit), e = z - q and q (residual)
+A8     four 18x18 (19x19) second-level partial products
+A9     accumulate
+=====  ================================================================
+
+The search unit takes z from every lane at A4 and accumulates at A7. The
+per-pass constants (tau, nu, g and the pass kind) are held in each lane in two
+copies selected by the pass tag, so back-to-back passes and SSBs never mix,
+and no broadcast net spans the block in one cycle. The sequencer writes the
+copy of the next pass while the current one is in flight. No multicycle or
+false path is used inside ``clk``.
+
+Each 48-bit accumulator adds every cycle that its clock runs: the product
+when valid, else zero. It restarts with the first valid product of a pass and
+holds the finished sum in the cycle after the pass's last valid product,
+when the sequencer takes it.
+
+Clock, reset and test
+---------------------
+
+There is one clock, ``clk``, at 941 ps. Its tree reaches every flop and the
+clock pin of every SRAM, which join the register tree rather than a separate
+macro tree. Insertion delay is at most 350 ps at SS (so the chip can balance
+the block against the FFT engine and the DMA), with a skew target of 40 ps,
+and registers on port paths lie within 30 ps of the mean arrival. Clock
+buffers and gates are SLVT: an LVT tree measured about 300 ps at this size
+before the ICG level, leaving too little margin. Clock nets route on M5 to M7
+with double width and double spacing.
+
+Clock gates are ``ssba_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``,
+with the test enable on ``scan_en``: one for each lane's datapath, one for the
+search correlators, one for the CORDIC and gain unit, and one for the record
+register. A synchronous reset cannot clear registers behind a closed gate, so
+every gate's enable is ORed with its reset leaf.
+
+``rst_n`` is active low and synchronous. It is registered at the port and
+fanned out through one more register level (``ssba_reset``), so a unit's reset
+leaf is asserted two edges after ``rst_n`` is first sampled low. Only control
+state is reset (valid bits, tags, counters, state machines, slot states);
+datapath registers and the SRAMs are not. The minimum reset length is 4
+cycles of ``rst_n`` low:
+
+* edge 1 samples ``rst_n`` low into the port register, which clears
+  ``re_tready`` and ``res_tvalid`` at edge 2;
+* edge 2 asserts the reset leaves, which open every clock gate (the ICG latch
+  passes its enable while the clock is low);
+* edge 3 clears every control register, gated ones included;
+* edge 4 is margin for the reset-leaf fan-out.
+
+No pipeline needs flushing, since every valid bit is reset directly. While
+``rst_n`` is low and for two edges after it rises, ``re_tready`` and
+``res_tvalid`` stay low. Reset ends the SSB being ingested and any being
+measured: their data are lost, every slot is free, and a record half sent is
+cut off (the result DMA is reset with the block).
+
+Full scan replaces every flop by a scan flop (ASAP7 scan flops have no
+asynchronous reset, one reason the reset is synchronous). Eight chains
+(``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by placement and balanced,
+and ``scan_en`` is buffered as a tree. In the RTL the scan outputs are tied
+low until the chains are stitched. Mode ``func`` holds ``scan_en`` at 0 at 941
+ps. Mode ``shift`` holds it at 1 at 5.0 ns. Capture uses the functional
+constraints. The flow's own constraints leave ``scan_en`` free, so the flow
+times and repairs hold on functional and shift paths together: the timer
+passes no edge through an ICG whose test enable is held at 1. Only sign-off's
+modes add the case analysis.
+
+Floorplan
+---------
+
+The die and the core are rectangles of width to height 1.4:1, sized for a
+starting utilization of 54% (standard cells of the synthesized netlist plus
+macros, over the core). At 50,000 cells (about 6,500 um2) and 5,618 um2 of
+SRAM (eight macros of 16.72 x 42 um) the core is about 177 x 127 um; at 69,000
+cells about 194 x 139 um. The outline follows from the first synthesis and is
+recorded in ``runs/``.
+
+* The eight SRAMs stand in one row flush with the north core edge, in four
+  pairs, one pair a slot, slot 0 westmost. Bank 2s is mirrored (MY, pins on
+  its east edge) and bank 2s+1 unrotated (R0, pins on its west edge), so the
+  pair faces a shared channel of at least 8 um that holds no standard cells.
+  The row is about 166 um long. The logic gets the band of about 85 um below
+  it, which the lanes' area needs: two rows of SRAMs, north and south, would
+  leave a band of 43 um and put the lanes above 150% density.
+* Both read-port muxes and registers sit just south of the row's middle.
+  The lanes fill the middle of the band below them, ingest and the reference
+  generator its west end, search, sequencer and report its east end. Each
+  region is sized from its unit's cells after scan and repair at 65% or less.
+* ``re_*`` pins are on the west edge and ``res_*`` pins on the east edge, on
+  M4 and M6. ``clk`` sits where its trunk to the tree is shortest, and the
+  scan pins are on the south edge.
+* Signals route on M2 to M7. Power: M1 rails, straps on M8 and M9, block
+  supply pins on M9, and the SRAMs' M4 supply pins joined to the mesh.
+* Static IR drop is within 1.5% per rail at 1.2 mW per SRAM. The
+  requirements allow 3%, shared between the chip's levels because their drops
+  add, so the block takes half and leaves half to the chip's grid.
+* RVT, LVT and SLVT are open to synthesis and repair. The final netlist holds
+  at most 32% SLVT and at least 35% RVT cells. After closure a leakage
+  recovery ECO swaps cells with slack at both corners towards RVT on the
+  routed database (no re-placement, no new routing, clock network untouched),
+  and leakage at TT 25 C is recorded before and after.
+
+Verification
+------------
+
+* ``model/ssba_model.py`` is the bit-exact NumPy model of the whole
+  measurement. ``model/gen_cases.py`` writes the bench's stimulus and expected
+  records into ``tests/cases/``. ``model/test_model.py`` holds the model's own
+  checks of the design-review cases (see ``doc/design_review.rst``).
+* The self-checking SystemVerilog testbench in ``tb/`` reads those cases. Its
+  runs are listed in ``doc/interface.rst``.
+* Project scripts check scan shift through every chain, the four-state reset
+  simulation, starting utilization, insertion delay, the Vt mix, and the
+  floorplan and scan targets. The block is flat, so flat timing across levels
+  does not apply.
