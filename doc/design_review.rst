@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below has the
+failing case that was shown, the fix now in the specification, and the test
+or run that covers it. A second round of cases (S1 and S2) was read against
+the plan and the requirements after the first.
+
+Bench runs are named by their plusargs (``test=...``) and model checks by
+their test function in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The DMRS search ran before any timing correction. Near 140 ns of
+       timing offset (1/240 of a symbol at 30 kHz) the true hypothesis's
+       coherent sum cancels: cell 101, index 3 scored 18.2 against 24.5 for
+       index 5, and 96 to 100% of indices were wrong from 400 to 667 ns.
+     - serious
+     - Iteration 1 fits PSS and SSS alone, and the search uses its
+       corrections.
+     - model ``test_r1_index_found_up_to_cp``; bench ``test=offsets``
+   * - R2
+     - One pooled slope sum mixed 126 pairs at spacing 1 with 72 at
+       spacing 4 and gave 2.09 times the slope, so each iteration
+       overcorrected and the error grew.
+     - serious
+     - Separate S1 and S4 sums, vectored apart and combined with fixed
+       weights (specification, "Timing and frequency").
+     - model ``test_r2_error_falls_every_iteration``
+   * - R3
+     - Squares rounded to 18 bits: a residual of 40 LSB squares to 1,600,
+       which rounds to 0, so any EVM below about 9% at -24 dBFS read 0.
+     - serious
+     - Only first-level products are rounded. Squares and cross products
+       enter the 48-bit sums at full width (below 2^43.6).
+     - model ``test_r3_low_level_evm``; bench ``test=lowlevel``
+   * - R4
+     - One phase step per lane per pass: lane 0 derotated DMRS j as if at
+       k = 184 + 2j, 66 degrees off at 33 ns of timing offset.
+     - serious
+     - Each RE's phase is tau k + nu l from the k and l that travel with its
+       read address.
+     - bench ``test=offsets``, bit-exact in every segment
+   * - R5
+     - PSS ingest gives two words a beat for one single-port bank: 64 words
+       in 32 cycles, and half of PSS and SSS lost at full input rate.
+     - serious
+     - ``re_tready`` falls on alternate beats over the PSS and SSS spans,
+       from the beat count, still a register output.
+     - bench ``test=workload`` (full rate, bit-exact, pattern checked)
+   * - R6
+     - Per-pass constants loaded while the last words of the previous pass
+       were still in the lanes: back-to-back passes took the wrong phase.
+     - serious
+     - A pass tag travels with every word, and each lane holds two copies of
+       the constants selected by it.
+     - bench ``test=workload``, every record bit-exact
+   * - R7
+     - A reset mid-pass closed the lane's clock gate before the valid and
+       last tags were cleared, so the next search added stale products.
+     - serious
+     - Every clock gate's enable is ORed with its reset leaf, and the
+       minimum reset length covers the tree and the gate.
+     - bench ``test=reset_pass``; four-state reset simulation
+   * - R8
+     - With ``scan_en`` held at 1 in the flow's constraints, no edge passes
+       the ICGs, so shift paths behind gates got no hold repair.
+     - serious
+     - The flow's constraints leave ``scan_en`` free; only sign-off's
+       modes set it.
+     - sign-off hold in mode ``shift`` at FF after routing (not run yet)
+   * - R9
+     - SRAMs on both the north and south edges left a 43 um band for the
+       lanes: 152 to 173% density after scan and growth.
+     - serious
+     - One SRAM row on the north edge, in four pairs facing channels, and a
+       logic band of about 85 um.
+     - first placement: density per region and global-route overflow
+       (``runs/``)
+   * - R10
+     - The lane was budgeted at 8,000 cells, while its operators count up
+       to 12,700, so the block grows to about 69,000 cells.
+     - serious
+     - Trial synthesis counts every unit before the outline is fixed.
+     - trial synthesis cell table in ``runs/``
+   * - R11
+     - An LVT tree of about 300 ps plus the ICG level leaves 4 ps under the
+       350 ps cap, and an RVT tree after the leakage ECO reads about 426 ps.
+     - serious
+     - SLVT clock buffers and gates, set after the tree; the ECO leaves the
+       clock network alone, and insertion is measured after it.
+     - insertion script after the tree and after the ECO (not run yet)
+   * - R12
+     - The block took all of the 3% IR drop, while the chip's grid adds 1.3
+       to 2.7%.
+     - serious
+     - The block's limit is 1.5%, and the rest is left to the chip.
+     - sign-off ``ir`` (not run yet)
+   * - R13
+     - A 1,024-entry quarter-wave table cannot hold cos 0, so the mirrored
+       index gave a (0, 0) phasor at phase 0, the commonest phase.
+     - minor
+     - Half-step table, sin((i + 1/2) pi/2048) times 32767.
+     - model ``test_r13_phasor_edges``; bench ``test=lowlevel``
+   * - R14
+     - Iteration count 0 left the previous SSB's sums in the record, and 5
+       to 7 overran the budget or hung a 2-bit counter.
+     - minor
+     - 0 is taken as 1 and 5 to 7 as 4.
+     - bench ``test=config``
+   * - R15
+     - With ``res_tready`` low for long, the next SSB's capture overwrote
+       finished sums before their record left.
+     - minor
+     - The next SSB's passes start only once the report unit has taken the
+       record.
+     - bench ``test=full``
+   * - R16
+     - On reset mid-transfer, ``re_tready`` stayed high for the reset tree's
+       depth and dropped beats, and ``res_tvalid`` fell after two beats.
+     - minor
+     - ``re_tready`` and ``res_tvalid`` are reset straight from the port
+       register; the interface states what is lost.
+     - bench ``test=reset_ingest``, ``test=reset_record``
+   * - R17
+     - The platform's fakeram model ORs each write into the old word and
+       starts unknown, so a reused slot read the OR of two SSBs.
+     - minor
+     - The project's own SRAM model in every simulation and in sign-off.
+     - bench ``test=workload`` (16 SSBs, four uses of each slot)
+   * - R18
+     - Lowest-free slot choice let a later SSB be measured before an
+       earlier one.
+     - minor
+     - Round-robin slots, records in arrival order.
+     - bench ``test=workload`` and ``test=full`` check the order
+   * - R19
+     - The odd bank's order put symbol-3 DMRS 6 words after symbol-1 DMRS,
+       so shared addresses paired subcarriers 48 apart.
+     - minor
+     - Odd bank: SSS, symbol-3 DMRS, upper symbol-2 DMRS.
+     - model ``test_r19_cross_pairs_share_subcarrier``
+   * - R20
+     - One gain for all REs assumes equal PSS, SSS and DMRS energy; a 3 dB
+       PSS boost (3GPP TS 38.213, Section 4.1) reads about 17% EVM on an
+       ideal signal.
+     - minor
+     - None: listed as a limitation in the specification.
+     - listed limitation
+   * - R21
+     - Mirrored in x (MX) leaves both macros' pins on their west edges, so a
+       pair cannot face a channel.
+     - minor
+     - Pairs are R0 and MY.
+     - floorplan check in CI (``scripts/check_floorplan.py``)
+   * - S1
+     - Slope pairs only inside words: at 10% true EVM and no timing error
+       the slope noise (0.0028 rad a subcarrier) derotated over 54
+       subcarriers rms adds 0.15 rad, and the record shows about 18% EVM.
+     - serious
+     - Pairs across word boundaries within a segment join the slope sums
+       (two more complex products in lanes 0 and 2), so the inner noise
+       terms cancel along each segment.
+     - model ``test_s1_evm_not_inflated_by_slope_noise``; bench runs
+       bit-exact
+   * - S2
+     - Words 94 to 99 pair the lower and upper DMRS of symbol 2, 192
+       subcarriers apart in one symbol. A timing error of 0.008 rad a
+       subcarrier then gives a false frequency correction of about 140 Hz at
+       N = 2.
+     - serious
+     - Words 94 to 99 are left out of the cross-symbol sum and kept in the
+       others.
+     - model ``test_s2_cross_sum_ignores_symbol2``; bench runs bit-exact
