@@ -55,7 +55,8 @@ bits       field                  use
 
 ``re_tready`` is low:
 
-* while ``rst_n`` is low and for two cycles after it rises;
+* while ``rst_n`` is low, and until the second clock edge after the first
+  edge that samples ``rst_n`` high;
 * in the cycle after each accepted data beat of beats 14 to 45 and 134 to 165
   (the PSS and SSS spans, which write two words a beat into one bank);
 * while no slot is free and the ingest is waiting for a configuration beat.
@@ -88,15 +89,19 @@ beat    bits       field
 3       [63:48]    0
 ======  =========  ======================================================
 
-The EVM is sqrt(E/P). A timing offset dt gives tau = 2^24 dt df, and a
-frequency offset f gives nu = 2^24 f T_s, with df the subcarrier spacing and
-T_s the symbol period including the cyclic prefix.
+The EVM is sqrt(E/P). tau and nu are the phase slopes that the block
+removes: REs whose phase rises by 2 pi dt df per subcarrier and by 2 pi f T_s
+per symbol give tau = 2^24 dt df and nu = 2^24 f T_s, with df the subcarrier
+spacing and T_s the symbol period including the cyclic prefix. At N = 1 the
+EVM is measured before any correction (tau = nu = 0 in the residual pass),
+so it includes the timing and frequency error.
 
 ``res_tvalid``, ``res_tdata`` and ``res_tlast`` come from registers. A beat
 is held until ``res_tready`` takes it. ``res_tready`` may stay low for any
-time: finished SSBs then wait in their slots, the next SSB's passes start only
-once the report unit has taken the previous record into its buffer, and
-``re_tready`` falls once all four slots hold data.
+time: the next SSB's passes start only once the report unit has taken the
+previous record into its buffer, finished results wait in the sequencer, and
+``re_tready`` falls once all four slots hold data. A slot is freed after its
+last read, so six SSBs are taken before ``re_tready`` falls.
 
 Conflicts and their outcomes
 ----------------------------
@@ -122,18 +127,23 @@ data beat without a configuration      discarded up to and including ``re_tlast`
 configuration beat without data        the next configuration beat replaces it (the drop
 (another configuration follows)        count rises)
 iteration count 0, or 5 to 7           taken as 1, or as 4; the record reports it
-``res_tready`` low for long            records wait in order, up to four SSBs are held,
-                                       then ``re_tready`` falls
+``res_tready`` low for long            records wait in order: one in the report
+                                       buffer, one in the sequencer and four SSBs in
+                                       the slots; then ``re_tready`` falls
 reset mid-SSB                          the SSB is lost; every slot is free after reset
 reset mid-record                       the record is cut off and lost; ``res_tvalid``
                                        falls at the second edge after ``rst_n`` is
                                        sampled low
-first cycle after reset                ``re_tready`` rises two cycles after ``rst_n``
-                                       rises; a beat offered then is taken normally
+first cycle after reset                ``re_tready`` is set by the second edge after
+                                       ``rst_n`` is sampled high; a beat offered then
+                                       is taken normally
 =====================================  ==================================================
 
 The drop count of a record counts the SSBs dropped between the previous
-record's SSB and this one, in ingest order.
+record's SSB and this one, in ingest order. Data without a configuration
+counts once, at its first beat. A configuration beat ends any discard and
+starts a new SSB without a further drop. Drops after the last complete SSB
+are carried to the next record.
 
 Reset
 -----

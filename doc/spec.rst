@@ -20,7 +20,7 @@ the PBCH DMRS, Section 7.4.3 for the SS/PBCH block layout and Section 5.2.1
 for the Gold sequence).
 
 Ports, the configuration beat, the record and the behaviour at every
-conflict are in the interface specification (``doc/interface.rst``). This
+conflict are in the "SSB beam analyzer interface" document. This
 document covers the measurement, the units, the pipeline and the physical
 plan. The NumPy model in ``model/`` is the bit-exact reference for every
 number below.
@@ -335,19 +335,19 @@ one hypothesis a cycle with one pair of multipliers.
 Throughput
 ----------
 
-Per SSB at four lanes, with D = 12 cycles of drain and gain between a fit and
-a residual pass, and after the search:
+Per SSB at four lanes, with about 19 cycles of drain, sum and gain between a
+fit and a residual pass:
 
-==================================================  ===========
-step                                                cycles
-==================================================  ===========
-set-up of the reference generator                   4
-iteration 1: fit (64), drain and gain, residual (64) 140
+===================================================  ===========
+step                                                 cycles
+===================================================  ===========
+set-up of the reference generator                    6
+iteration 1: fit (64), drain and gain, residual (64) 147
 search (36), drain and scoring                       56
-iterations 2 to N: fit (100), drain, residual (100)  212 each
-final drain and record hand-over                     16
-total at N = 4                                       about 852
-==================================================  ===========
+iterations 2 to N: fit (100), drain, residual (100)  219 each
+final drain and record hand-over                     17
+total at N = 4                                       about 883
+===================================================  ===========
 
 The next SSB's passes start once the report unit has taken the previous
 record, so the steady-state period at N = 4 is the above while ingest keeps
@@ -480,9 +480,9 @@ Verification
 * ``model/ssba_model.py`` is the bit-exact NumPy model of the whole
   measurement. ``model/gen_cases.py`` writes the bench's stimulus and expected
   records into ``tests/cases/``. ``model/test_model.py`` holds the model's own
-  checks of the design-review cases (see ``doc/design_review.rst``).
-* The self-checking SystemVerilog testbench in ``tb/`` reads those cases. Its
-  runs are listed in ``doc/interface.rst``.
+  checks of the design-review cases (see "Design review").
+* The self-checking SystemVerilog testbench in ``tb/`` reads those cases.
+  Its runs are listed in the table below.
 * Project scripts check scan shift through every chain, the four-state reset
   simulation, starting utilization, insertion delay, the Vt mix, and the
   floorplan and scan targets. The block is flat, so flat timing across levels
