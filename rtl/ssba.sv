@@ -29,12 +29,11 @@ module ssba #(
 
   // RESET
   localparam int LEAF_INGEST = 0;
-  localparam int LEAF_STORE = 1;
-  localparam int LEAF_REFGEN = 2;
-  localparam int LEAF_SEQ = 3;
-  localparam int LEAF_REPORT = 4;
-  localparam int LEAF_SEARCH = 5;
-  localparam int LEAF_LANE = 6;
+  localparam int LEAF_REFGEN = 1;
+  localparam int LEAF_SEQ = 2;
+  localparam int LEAF_REPORT = 3;
+  localparam int LEAF_SEARCH = 4;
+  localparam int LEAF_LANE = 5;
   localparam int LEAVES = LEAF_LANE + LANES;
 
   logic              rst_port;
@@ -95,7 +94,6 @@ module ssba #(
 
   ssba_store u_store (
     .clk           (clk),
-    .rst           (rst_leaf[LEAF_STORE]),
     .write_enable  (write_enable),
     .write_bank    (write_bank),
     .write_address (write_address),

@@ -18,15 +18,15 @@ module ssba_cordic (
   };
 
   // CONTROL
-  // Steps: 1 bit length, 2 normalize, 3 to 12 two micro-rotations each.
-  logic       busy;
-  logic [3:0] step;
-  logic       rotating;
-  logic [9:0] round;  // one-hot, round r shifts by 2r and 2r + 1
-  logic       final_round;
+  // Steps: 1 bit length, 2 normalize, 3 to 22 one micro-rotation each.
+  logic        busy;
+  logic [4:0]  step;
+  logic        rotating;
+  logic [19:0] round;  // one-hot, round r shifts by r
+  logic        final_round;
 
-  assign rotating = busy && step >= 4'd3;
-  assign final_round = busy && step == 4'd12;
+  assign rotating = busy && step >= 5'd3;
+  assign final_round = busy && step == 5'd22;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -38,17 +38,17 @@ module ssba_cordic (
       done <= final_round;
       if (start && !busy) begin
         busy <= 1'b1;
-        step <= 4'd1;
+        step <= 5'd1;
       end else if (final_round) begin
         busy <= 1'b0;
         step <= '0;
       end else if (busy) begin
-        step <= step + 4'd1;
+        step <= step + 5'd1;
       end
       if (rotating)
         round <= round << 1;
       else
-        round <= 10'd1;
+        round <= 20'd1;
     end
   end
 
@@ -84,7 +84,7 @@ module ssba_cordic (
   end
 
   always_ff @(posedge clk) begin
-    if (step == 4'd1)
+    if (step == 5'd1)
       length <= length_now;
   end
 
@@ -110,31 +110,18 @@ module ssba_cordic (
   logic signed [33:0] work_x;
   logic signed [33:0] work_y;
   logic [23:0]        work_angle;
-  logic signed [33:0] middle_x;
-  logic signed [33:0] middle_y;
   logic signed [33:0] next_x;
   logic signed [33:0] next_y;
-  logic               down_first;
-  logic               down_second;
-  logic [23:0]        angle_first;
-  logic [23:0]        angle_down;
-  logic [23:0]        angle_up;
+  logic               down;
   logic [23:0]        next_angle;
 
-  assign down_first = !work_y[33];
-  assign middle_x = down_first ? work_x + shifted(work_y, round, 1'b0) : work_x - shifted(work_y, round, 1'b0);
-  assign middle_y = down_first ? work_y - shifted(work_x, round, 1'b0) : work_y + shifted(work_x, round, 1'b0);
-  assign down_second = !middle_y[33];
-  assign next_x = down_second ? middle_x + shifted(middle_y, round, 1'b1) : middle_x - shifted(middle_y, round, 1'b1);
-  assign next_y = down_second ? middle_y - shifted(middle_x, round, 1'b1) : middle_y + shifted(middle_x, round, 1'b1);
-  // Both outcomes of the second step are added ahead of its late direction.
-  assign angle_first = down_first ? work_angle + step_angle(round, 1'b0) : work_angle - step_angle(round, 1'b0);
-  assign angle_down = angle_first + step_angle(round, 1'b1);
-  assign angle_up = angle_first - step_angle(round, 1'b1);
-  assign next_angle = down_second ? angle_down : angle_up;
+  assign down = !work_y[33];
+  assign next_x = down ? work_x + shifted(work_y, round) : work_x - shifted(work_y, round);
+  assign next_y = down ? work_y - shifted(work_x, round) : work_y + shifted(work_x, round);
+  assign next_angle = down ? work_angle + step_angle(round) : work_angle - step_angle(round);
 
   always_ff @(posedge clk) begin
-    if (step == 4'd2) begin
+    if (step == 5'd2) begin
       work_x <= normal_x[33] ? -normal_x : normal_x;
       work_y <= normal_x[33] ? -normal_y : normal_y;
       work_angle <= normal_x[33] ? HALF_TURN : '0;
@@ -154,23 +141,21 @@ module ssba_cordic (
 
   // ONE-HOT SELECTS
   // The round is kept one-hot so that each shift is a wide AND-OR rather
-  // than a decoder in front of a shifter, which the two chained additions
-  // of a round cannot afford.
+  // than a decoder in front of a shifter.
   function automatic logic signed [33:0] shifted(input logic signed [33:0] value,
-                                                 input logic [9:0] onehot,
-                                                 input logic odd);
+                                                 input logic [19:0] onehot);
     shifted = '0;
-    for (int r = 0; r < 10; r++) begin
+    for (int r = 0; r < 20; r++) begin
       if (onehot[r])
-        shifted = shifted | (value >>> (2 * r + int'(odd)));
+        shifted = shifted | (value >>> r);
     end
   endfunction
 
-  function automatic logic [23:0] step_angle(input logic [9:0] onehot, input logic odd);
+  function automatic logic [23:0] step_angle(input logic [19:0] onehot);
     step_angle = '0;
-    for (int r = 0; r < 10; r++) begin
+    for (int r = 0; r < 20; r++) begin
       if (onehot[r])
-        step_angle = step_angle | STEP_ANGLE[2 * r + int'(odd)];
+        step_angle = step_angle | STEP_ANGLE[r];
     end
   endfunction
 

@@ -185,6 +185,15 @@ module ssba_lane #(
     phasor_s <= table_s;
   end
 
+  // A2 READ REGISTER
+  logic signed [15:0] read_i;
+  logic signed [15:0] read_q;
+
+  always_ff @(posedge gated_clk) begin
+    read_i <= re_i;
+    read_q <= re_q;
+  end
+
   // A3 DEROTATION PRODUCTS
   logic signed [31:0] product_ic;
   logic signed [31:0] product_qs;
@@ -192,10 +201,10 @@ module ssba_lane #(
   logic signed [31:0] product_is;
 
   always_ff @(posedge gated_clk) begin
-    product_ic <= re_i * phasor_c;
-    product_qs <= re_q * phasor_s;
-    product_qc <= re_q * phasor_c;
-    product_is <= re_i * phasor_s;
+    product_ic <= read_i * phasor_c;
+    product_qs <= read_q * phasor_s;
+    product_qc <= read_q * phasor_c;
+    product_is <= read_i * phasor_s;
   end
 
   // A4 DEROTATED RE

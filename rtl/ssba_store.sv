@@ -1,7 +1,6 @@
 // Eight SRAM banks with one write port and the even and odd read ports.
 module ssba_store (
   input  logic        clk,
-  input  logic        rst,
 
   // WRITE PORT
   input  logic        write_enable,
@@ -14,7 +13,7 @@ module ssba_store (
   input  logic [1:0]  read_slot,
   input  logic [6:0]  read_address,
 
-  // READ REGISTERS AT A2
+  // READ PORTS, REGISTERED IN THE LANES AT A2
   output logic [63:0] read_even,
   output logic [63:0] read_odd
 );
@@ -43,26 +42,17 @@ module ssba_store (
     );
   end
 
-  // BANK MUX AND READ REGISTER
-  logic       read_pending;
+  // BANK MUX
+  // The read registers sit in the lanes, next to the multipliers that they
+  // feed, because the path from here to a lane's first multiplier did not fit
+  // one cycle after placement.
   logic [1:0] read_pending_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      read_pending <= 1'b0;
-    else
-      read_pending <= read_enable;
-  end
 
   always_ff @(posedge clk) begin
     read_pending_slot <= read_slot;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_even <= bank_data[{read_pending_slot, 1'b0}];
-      read_odd <= bank_data[{read_pending_slot, 1'b1}];
-    end
-  end
+  assign read_even = bank_data[{read_pending_slot, 1'b0}];
+  assign read_odd = bank_data[{read_pending_slot, 1'b1}];
 
 endmodule
