@@ -1,0 +1,126 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+
+# PLATFORM
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+
+# TIMING LIBRARIES
+# Slow corner (SS, 0.63 V, 100 C) for every Vt. The SRAM view is typical
+# only, and its derate is in the constraints.
+set lib_files {}
+foreach vt {RVT LVT SLVT} {
+  lappend lib_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend lib_files $lib_dir/fakeram_256x64.lib
+
+# Cells under 1x drive are kept out of repair, as on the platform. Flops and
+# clock gates come only from the netlist and the scan swap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set sdc_file $repo_dir/constraints/ssba.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+
+# ROUTING LAYERS
+set signal_layers {M2 M7}
+set clock_layers {M5 M7}
+set clock_wire_layer M5
+set m8_resistance 8.4e-3                  ;# both from the extraction rules
+set m9_resistance 8.9e-3
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 0.54
+set core_aspect 1.4                       ;# width over height
+set die_margin_sites 40                   ;# 2.16 um each side
+set die_margin_rows 8
+set row_group 8                           ;# core height in steps of 8 rows keeps the SRAM pins on M4 tracks
+set macro_master fakeram_256x64
+set macro_channel 8.0
+set macro_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min_width 14.0
+
+# PINS
+set stream_pin_layers {M4 M6}
+set south_pin_layer M5
+set pin_inset 4.0                          ;# stream pins keep this far from the band's ends
+set scan_en_pin_offset 4.0                 ;# east of clk
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7}
+set m7_strap {-width 0.544 -spacing 0.256 -pitch 21.6 -offset 5.4}
+set m8_strap {-width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4}
+set m9_strap {-width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4}
+set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
+set macro_grid_halo 1.0                    ;# under the row halo, so the rails below the SRAMs reach a strap
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_pattern {^SDF[HL]x[0-9]+_}
+set scan_tie_master TIELOx1_ASAP7_75t_R
+set scan_en_buffer BUFx6f_ASAP7_75t_R
+set scan_en_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_en_fanout 16
+
+# PLACEMENT
+set place_density 0.60
+set region_density_limit 0.65
+set density_window 10.0
+
+# TOOL
+set_thread_count 4
+
+# LOADING
+# Each stage reads a netlist (.v) or a database, with the constraints and wire values.
+proc load_design {path} {
+  global lib_files tech_lef cell_lefs macro_lefs sdc_file platform_dir dont_use_cells
+  global signal_layers clock_layers clock_wire_layer m8_resistance m9_resistance
+
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
+  if {[file extension $path] eq ".v"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    read_verilog $path
+    link_design ssba
+  } else {
+    read_db $path
+  }
+  read_sdc $sdc_file
+  set_dont_use $dont_use_cells
+
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  }
+}
