@@ -147,3 +147,20 @@ clean:
 	rm -rf $(BUILD) build/signoff
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Model checks, the sign-off groups that need only the sources, the flow
+# through placement with its checks, equivalence of the placed netlist, the
+# early sign-off on the placed layout, and the floorplan and scan targets.
+.PHONY: ci model-test bench-signoff floorplan-check
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+bench-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+floorplan-check: $(BUILD)/4_place.def $(BUILD)/1_synth.v
+	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(BUILD)/1_synth.v --selftest
+
+ci: model-test bench-signoff ci-flow equiv early floorplan-check

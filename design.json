@@ -17,24 +17,63 @@
     "rtl/ssba.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ssba_tb",
-    "files": ["tb/fakeram_256x64_model.sv", "tb/ssba_tb.sv"],
+    "files": [
+      "tb/fakeram_256x64_model.sv",
+      "tb/ssba_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 2,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=config", "+test=malformed",
-                 "+test=full", "+test=offsets", "+test=lowlevel", "+test=reset_ingest",
-                 "+test=reset_pass", "+test=reset_record", "+test=workload_bp +seed=2"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=config",
+      "+test=malformed",
+      "+test=full",
+      "+test=offsets",
+      "+test=lowlevel",
+      "+test=reset_ingest",
+      "+test=reset_pass",
+      "+test=reset_record",
+      "+test=workload_bp +seed=2",
+      "+test=search"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ssba_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "bench_ssb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ssba.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ssb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,6 +12,14 @@ global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# TIMING REPAIR
+# Slews and loads first, then setup on the few multiplier and accumulator
+# paths left over by the placer, then legalize the resized cells.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5
+detailed_placement
 check_placement -verbose
 
 # DENSITY BY WINDOW

@@ -28,6 +28,19 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend lib_files $lib_dir/fakeram_256x64.lib
 
+# Fast corner (FF) for hold from the clock tree on. The SRAM has no fast
+# view, so its typical one serves both corners.
+set fast_lib_files {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_lib_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_lib_files $lib_dir/fakeram_256x64.lib
+
 # Cells under 1x drive are kept out of repair, as on the platform. Flops and
 # clock gates come only from the netlist and the scan swap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -87,21 +100,44 @@ set scan_en_trunk_buffer BUFx12f_ASAP7_75t_R
 set scan_en_fanout 16
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.57
 set region_density_limit 0.65
 set density_window 10.0
+
+# CLOCK TREE
+# The tree is built from RVT buffers and then moved to SLVT with the clock
+# gates, which keeps the footprints and shortens every level alike.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_vt_suffix _SL
+set clock_skew_target 40                  ;# ps at SS
+set insertion_limit 350                   ;# ps at SS, every flop and SRAM clock pin
+set clock_ndr_layers M5:M7
+set macro_clock_pin clk
+set hold_margin 10                        ;# ps, at either corner
 
 # TOOL
 set_thread_count 4
 
 # LOADING
-# Each stage reads a netlist (.v) or a database, with the constraints and wire values.
-proc load_design {path} {
-  global lib_files tech_lef cell_lefs macro_lefs sdc_file platform_dir dont_use_cells
+# Each stage reads a netlist (.v) or a database, with the constraints and wire
+# values, at the slow corner or at both.
+proc load_design {path {corners slow}} {
+  global lib_files fast_lib_files tech_lef cell_lefs macro_lefs sdc_file platform_dir dont_use_cells
   global signal_layers clock_layers clock_wire_layer m8_resistance m9_resistance
 
-  foreach lib $lib_files {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    foreach lib $lib_files {
+      read_liberty $lib
+    }
+  } else {
+    define_corners slow fast
+    foreach lib $lib_files {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $fast_lib_files {
+      read_liberty -corner fast $lib
+    }
   }
   if {[file extension $path] eq ".v"} {
     read_lef $tech_lef
