@@ -27,6 +27,8 @@ SETTINGS = [
     "macro_master", "signal_layers", "clock_layers", "scan_flop_pattern",
 ]
 
+REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
+
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -272,13 +274,41 @@ def check(design, settings, macros, sites, netlist, chains_required):
     flop_pattern = re.compile(settings["scan_flop_pattern"])
     flops = {name for name, (master, *_rest) in components.items() if flop_pattern.search(master)}
     net_of = {}
-    loads = defaultdict(list)
+    direct_loads = defaultdict(list)
+    repeaters = defaultdict(list)
+    port_of = {}
     for net, connections in design["nets"].items():
         for owner, pin in connections:
             net_of[(owner, pin)] = net
             if pin == "SI" and owner in flops:
-                loads[net].append(owner)
+                direct_loads[net].append(owner)
+            elif pin == "A" and owner in components and REPEATER.match(components[owner][0]):
+                repeaters[net].append(owner)
+            elif owner == "PIN":
+                port_of[net] = pin
+
+    # Timing repair may put buffers or inverters into a chain, so a chain
+    # is followed through repeaters to the next scan input or scan output.
+    def reach(net):
+        found = list(direct_loads.get(net, []))
+        ports = [port_of[net]] if net in port_of else []
+        pending = list(repeaters.get(net, []))
+        while pending:
+            repeater = pending.pop()
+            out = net_of.get((repeater, "Y"))
+            if out is None:
+                continue
+            found.extend(direct_loads.get(out, []))
+            if out in port_of:
+                ports.append(port_of[out])
+            pending.extend(repeaters.get(out, []))
+        return found, ports
+
+    loads = {}
     scan_in_nets = [net_of.get(("PIN", "scan_in[%d]" % chain)) for chain in range(CHAIN_COUNT)]
+    for net in set(net_of.values()):
+        if net in direct_loads or net in repeaters:
+            loads[net] = reach(net)[0]
     if not any(loads.get(net) for net in scan_in_nets):
         if chains_required:
             failures.append("chains: not stitched")
@@ -292,7 +322,7 @@ def check(design, settings, macros, sites, netlist, chains_required):
         net = scan_in_nets[chain]
         end = net_of.get(("PIN", "scan_out[%d]" % chain))
         length = 0
-        while net is not None and net != end:
+        while net is not None and "scan_out[%d]" % chain not in reach(net)[1]:
             owners = loads.get(net, [])
             if len(owners) != 1:
                 failures.append("chains: chain %d has %d scan inputs on net %s after %d flops" % (chain, len(owners), net, length))
@@ -304,7 +334,7 @@ def check(design, settings, macros, sites, netlist, chains_required):
             seen.add(flop)
             length += 1
             net = net_of.get((flop, "QN"))
-        if net is None or end is None:
+        if net is None or end is None or "scan_out[%d]" % chain not in reach(net)[1]:
             failures.append("chains: chain %d does not reach scan_out[%d]" % (chain, chain))
         lengths.append(length)
     missing = flops - seen
