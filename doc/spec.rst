@@ -55,9 +55,15 @@ Sizing parameter
 ``LANES`` is the number of lanes. Two SRAM reads a cycle give four REs, so
 ``LANES`` = 4 consumes every word read. Six lanes would need a third read a
 cycle, which two banks a slot cannot give, so the store limits the range that
-the requirements accept (two to six) to two to four. The RTL is built and
-verified at ``LANES`` = 4 only. The value that trial synthesis chose, and the
-cell count per unit, are in ``runs/``.
+the requirements accept (two to six) to two to four. Two lanes would halve the
+lanes' area but take about 1,700 cycles an SSB, beyond the goal of 1,000, so
+``LANES`` = 4. The sequencer's tags and sum wiring are written for four lanes,
+and the RTL is built and verified at ``LANES`` = 4 only.
+
+Trial synthesis counted about 97,000 cells at four lanes (each lane 13,500 to
+17,400 cells, the search unit 12,300, the sequencer with the CORDIC 13,400),
+so the planned size is corrected from 50,000 to about 100,000 cells. The cell
+table per unit is in ``runs/trial_synthesis.rst``.
 
 Resource elements and memories
 ------------------------------
@@ -367,8 +373,8 @@ stage  action
 =====  ================================================================
 A0     address register with the word's tags (``ssba_seq``)
 A1     SRAM captures the address; lane phase register phi = tau k + nu l
-A2     read register behind the 4:1 bank mux (``ssba_store``); phasor
-       register
+A2     read register behind the 4:1 bank mux (in each lane, beside its
+       multipliers); phasor register
 A3     four 16x16 partial products of y conj(P)
 A4     z, rounded to 18 bits
 A5     four partial products of z conj(r) (fit) or g r (residual)
@@ -444,19 +450,22 @@ Floorplan
 
 The die and the core are rectangles of width to height 1.4:1, sized for a
 starting utilization of 54% (standard cells of the synthesized netlist plus
-macros, over the core). At 50,000 cells (about 6,500 um2) and 5,618 um2 of
-SRAM (eight macros of 16.72 x 42 um) the core is about 177 x 127 um; at 69,000
-cells about 194 x 139 um. The outline follows from the first synthesis and is
-recorded in ``runs/``.
+macros, over the core). With 12,834 um2 of standard cells from synthesis (96,434 cells) and 5,618 um2
+of SRAM (eight macros of 16.72 x 42 um), the core is 218.7 x 155.5 um
+(aspect 1.406, utilization 54.25%) and the die 223.02 x 159.84 um with its
+margin. The floorplan script derives the outline from the netlist at every
+run.
 
 * The eight SRAMs stand in one row flush with the north core edge, in four
   pairs, one pair a slot, slot 0 westmost. Bank 2s is mirrored (MY, pins on
   its east edge) and bank 2s+1 unrotated (R0, pins on its west edge), so the
   pair faces a shared channel of at least 8 um that holds no standard cells.
-  The row is about 166 um long. The logic gets the band of about 85 um below
-  it, which the lanes' area needs: two rows of SRAMs, north and south, would
-  leave a band of 43 um and put the lanes above 150% density.
-* Both read-port muxes and registers sit just south of the row's middle.
+  The pairs are spread evenly over the core's width. The logic gets the
+  band of about 113 um below the row, which the lanes' area needs: two rows
+  of SRAMs, north and south, would leave a band of 43 um at the planned size
+  and put the lanes above 150% density.
+* Both read-port muxes sit just south of the row's middle, and each lane
+  holds its own read register.
   The lanes fill the middle of the band below them, ingest and the reference
   generator its west end, search, sequencer and report its east end. Each
   region is sized from its unit's cells after scan and repair at 65% or less.
@@ -482,8 +491,36 @@ Verification
   records into ``tests/cases/``. ``model/test_model.py`` holds the model's own
   checks of the design-review cases (see "Design review").
 * The self-checking SystemVerilog testbench in ``tb/`` reads those cases.
-  Its runs are listed in the table below.
+  Its runs are listed in the table below. Every run checks each record bit
+  for bit, both streams' AXI4-Stream rules, the ``re_tready`` pattern over
+  the PSS and SSS spans, and the reset window.
 * Project scripts check scan shift through every chain, the four-state reset
   simulation, starting utilization, insertion delay, the Vt mix, and the
   floorplan and scan targets. The block is flat, so flat timing across levels
   does not apply.
+
+=========================  ===========================================================
+run                        content
+=========================  ===========================================================
+test=workload              16 SSBs back to back at full rate, N = 4; prints
+                           ``FIGURE ssb_cycles N`` and gives the activity for power
+test=backpressure seed=1   8 SSBs with random gaps on ``re_tvalid`` and random
+                           ``res_tready``
+test=config                iteration counts 0 to 7, cell IDs at the ends of the range,
+                           burst positions
+test=malformed             data without configuration, configuration without data,
+                           short and long SSBs, configuration in mid-SSB
+test=full                  ``res_tready`` low across three finished SSBs until all
+                           four slots are full
+test=offsets               timing offsets up to the cyclic prefix and frequency offsets,
+                           every DMRS index
+test=lowlevel              -24 dBFS at 1% EVM, phase 0 and every quadrant edge
+test=reset_ingest          reset in mid-SSB ingest, first beat in the first cycle that
+                           ``re_tready`` allows
+test=reset_pass            reset in fit 1, residual 1, search, fit 2 and residual 4
+test=reset_record          reset in mid-record with ``res_tready`` held low
+test=workload_bp seed=2    the workload with random back-pressure on both streams
+=========================  ===========================================================
+
+Every reset in the bench is held for the minimum of 4 cycles, and the first
+reset of each run starts from the simulator's random state.

@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS with 5% OCV
+and 28 ps uncertainty, on ideal clocks until the clock tree exists. Overflow
+is the placer's final overflow until a global route has been run. Area is the
+standard-cell area of the netlist at that stage (the eight SRAMs add 5,618
+um2). Hold, routing overflow and DRC need the clock tree and the router, which
+these runs did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 0e5ad9c
+     - synthesis
+     - -164.5 (estimate)
+     - -105,041
+     - not run
+     - not run
+     - not run
+     - 12,950
+     - ``trial_synthesis.rst``
+   * - place-1
+     - 0e5ad9c
+     - detailed placement
+     - -50.0
+     - -1,718
+     - not run
+     - 0.100
+     - not run
+     - 12,950
+     - ``placement.rst``
+   * - place-2
+     - 1856e16
+     - detailed placement
+     - -51.4
+     - -860
+     - not run
+     - 0.099
+     - not run
+     - 12,834
+     - ``placement.rst``
+   * - place-3
+     - 2ccf40f
+     - detailed placement with repair
+     - +31.7
+     - 0
+     - not run
+     - 0.099
+     - not run
+     - 14,029
+     - ``placement.rst``
