@@ -520,6 +520,9 @@ test=reset_ingest          reset in mid-SSB ingest, first beat in the first cycl
 test=reset_pass            reset in fit 1, residual 1, search, fit 2 and residual 4
 test=reset_record          reset in mid-record with ``res_tready`` held low
 test=workload_bp seed=2    the workload with random back-pressure on both streams
+test=search                SSBs without DMRS (every score zero, so index 0 by the tie
+                           rule), two-hypothesis near-ties at full level and 48 dB down,
+                           weak DMRS in noise
 =========================  ===========================================================
 
 Every reset in the bench is held for the minimum of 4 cycles, and the first

@@ -1,3 +1,4 @@
+import functools
 import math
 import pathlib
 
@@ -194,6 +195,91 @@ def reset_record():
             ("beats", good_ssb(183))]
 
 
+@functools.lru_cache(maxsize=None)
+def cell_references(cell_id):
+    layout = model.bank_layout(cell_id)
+    return [model.reference(cell_id, h, layout) for h in range(8)]
+
+
+def search_scores(beats):
+    """Scores of the eight hypotheses, from iteration 1 and the search pass alone."""
+    cell_id = model.decode_config(beats[0][2])["cell_id"]
+    store = model.load_store(cell_id, [tdata for _, _, tdata in beats[1:]])
+    references = cell_references(cell_id)
+    first = model.iteration(store, references[0], 64, 0, 0)
+    correlations = model.search_pass(store, references, first["next_tau"], first["next_nu"])
+    return model.search_scores(correlations)
+
+
+def score_margin(beats):
+    """How far the best search score lies above the next, as a fraction."""
+    best, second = sorted(search_scores(beats))[:-3:-1]
+    return best / second - 1
+
+
+def near_tie_ssb(number, cell_id, winner, winner_degrees, loser, loser_degrees,
+                 level=1.0, step=0.01, **signal_options):
+    """DMRS of two hypotheses, the winner at the lowest level that wins the search.
+
+    The winner's level rises from 90% of the loser's in steps, so its score
+    lies at most a few percent above the loser's, or ties with it if the
+    winner has the lower index. A winner in quadrature with the loser depends
+    on the other correlator component than the loser does.
+    """
+    for count in range(round(0.2 / step) + 1):
+        ratio = 0.9 + count * step
+        weights = {loser: level * gain_at(loser_degrees),
+                   winner: level * ratio * gain_at(winner_degrees)}
+        beats = good_ssb(number, cell_id=cell_id, gain=1.0, dmrs_weights=weights,
+                         **signal_options)
+        scores = search_scores(beats)
+        if scores.index(max(scores)) == winner:
+            return beats
+    raise RuntimeError(f"hypothesis {winner} never wins in SSB {number}")
+
+
+def tie_comment(beats, winner, winner_degrees, loser, loser_degrees):
+    margin = score_margin(beats)
+    outcome = "a tie" if margin == 0 else f"scores {100 * margin:.1f}% apart"
+    return (f"index {winner} at {winner_degrees} degrees over index {loser} "
+            f"at {loser_degrees} degrees, {outcome}")
+
+
+# (cell ID, winner, its phase, loser, its phase)
+FULL_LEVEL_PAIRS = ((222, 6, 90, 1, 0), (501, 1, 0, 6, 90), (64, 4, 270, 3, 180),
+                    (903, 0, 180, 7, 270), (330, 5, 135, 2, 45), (747, 3, 315, 5, 45),
+                    (415, 2, 90, 5, 0), (18, 7, 0, 4, 270))
+WEAK_PAIRS = ((100, 0, 90, 3, 0), (201, 0, 270, 5, 180), (302, 6, 135, 0, 45),
+              (403, 2, 0, 7, 90), (604, 4, 180, 1, 270), (705, 7, 45, 2, 315))
+
+
+def search():
+    items = [("comment", "no DMRS and no noise: every score is zero, so index 0 wins the tie")]
+    for number, cell_id in enumerate((0, 518)):
+        beats = good_ssb(190 + number, cell_id=cell_id, evm=0.0, dmrs_weights={})
+        items.append(("beats", beats))
+
+    items.append(("comment", "two DMRS hypotheses at full level, scores a few percent apart"))
+    for number, pair in enumerate(FULL_LEVEL_PAIRS):
+        beats = near_tie_ssb(200 + number, *pair)
+        items.append(("comment", tie_comment(beats, *pair[1:])))
+        items.append(("beats", beats))
+
+    # At this level each component of a score is a few tens of steps of the
+    # 8-bit truncation, so close scores often tie exactly.
+    items.append(("comment", "two DMRS hypotheses 48 dB below the PSS and SSS, without noise"))
+    for number, pair in enumerate(WEAK_PAIRS):
+        beats = near_tie_ssb(220 + number, *pair, level=0.004, step=0.005, evm=0.0)
+        items.append(("comment", tie_comment(beats, *pair[1:])))
+        items.append(("beats", beats))
+
+    items.append(("comment", "DMRS 12 dB below the PSS and SSS with 10% EVM, at -30 dBFS"))
+    for number in range(2):
+        items.append(("beats", good_ssb(240 + number, level_dbfs=-30.0, evm=0.1,
+                                        dmrs_weights={(240 + number) % 8: 0.25})))
+    return items
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -205,6 +291,7 @@ CASE_BUILDERS = {
     "reset_ingest": reset_ingest,
     "reset_pass": reset_pass,
     "reset_record": reset_record,
+    "search": search,
 }
 
 
@@ -289,6 +376,10 @@ case              contents
                   pass 2 and residual pass 4, each after one SSB
 ``reset_record``  two held records, reset after beat 1 of the first, then two
                   SSBs
+``search``        SSBs without DMRS, so that every search score is zero, SSBs
+                  whose DMRS carries two hypotheses with scores a few percent
+                  apart or tied, at full level and 48 dB down, and SSBs with
+                  weak DMRS in noise
 ================  ==============================================================
 """
 

@@ -9,8 +9,13 @@ SYMBOL_PERIOD = (2048 + 144) / 2048 / SUBCARRIER_SPACING
 FULL_SCALE = 32768
 
 
-def ideal_grid(cell_id, index, rng):
-    """Unit-power RE grid [symbol, subcarrier] of one SSB."""
+def ideal_grid(cell_id, index, rng, dmrs_weights=None):
+    """Unit-power RE grid [symbol, subcarrier] of one SSB.
+
+    dmrs_weights maps DMRS hypotheses to complex amplitudes and replaces the
+    single hypothesis index at amplitude 1. An empty mapping leaves the DMRS
+    REs at zero.
+    """
     grid = np.zeros((model.SYMBOLS, model.SUBCARRIERS), complex)
 
     # PBCH data
@@ -26,10 +31,13 @@ def ideal_grid(cell_id, index, rng):
     grid[2, 56:183] = [1 - 2 * bit for bit in model.sss_bits(cell_id)]
 
     # DMRS
-    dmrs = [((1 - 2 * bit_i) + 1j * (1 - 2 * bit_q)) / math.sqrt(2)
-            for bit_i, bit_q in model.dmrs_bits(cell_id, index)]
     v, lower, upper = model.dmrs_subcarriers(cell_id)
     full = [v + 4 * j for j in range(60)]
+    dmrs = np.zeros(144, complex)
+    weights = {index: 1.0} if dmrs_weights is None else dmrs_weights
+    for hypothesis, weight in weights.items():
+        dmrs += weight * np.array([((1 - 2 * bit_i) + 1j * (1 - 2 * bit_q)) / math.sqrt(2)
+                                   for bit_i, bit_q in model.dmrs_bits(cell_id, hypothesis)])
     grid[1, full] = dmrs[0:60]
     grid[2, lower] = dmrs[60:72]
     grid[2, upper] = dmrs[72:84]
@@ -38,14 +46,14 @@ def ideal_grid(cell_id, index, rng):
 
 
 def received_grid(cell_id, index, gain=1.0, level_dbfs=-6.0, timing_offset=0.0,
-                  frequency_offset=0.0, evm=0.0, seed=0):
+                  frequency_offset=0.0, evm=0.0, seed=0, dmrs_weights=None):
     """Received REs as complex floats before quantization, full scale 1.0.
 
     The level sets the RMS magnitude of an RE. A positive timing offset gives
     a phase that rises with the subcarrier, as the record's tau reads it.
     """
     rng = np.random.default_rng(seed)
-    grid = ideal_grid(cell_id, index, rng)
+    grid = ideal_grid(cell_id, index, rng, dmrs_weights)
     k = np.arange(model.SUBCARRIERS)
     l = np.arange(model.SYMBOLS)[:, None]
     turns = SUBCARRIER_SPACING * timing_offset * k + frequency_offset * SYMBOL_PERIOD * l
