@@ -409,17 +409,17 @@ module ssba_lane #(
     addend_b[7] = fit ? 48'(cross_product[3]) : '0;
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < ACCUMULATORS; n++) begin
-      if (SUBTRACT[n])
-        accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] - addend_b[n];
-      else
-        accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] + addend_b[n];
+  for (genvar n = 0; n < 8; n++) begin : g_accumulator
+    if (n < ACCUMULATORS) begin : g_used
+      always_ff @(posedge gated_clk) begin
+        if (SUBTRACT[n])
+          accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] - addend_b[n];
+        else
+          accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] + addend_b[n];
+      end
+    end else begin : g_unused
+      assign accumulator[n] = '0;
     end
-  end
-
-  for (genvar n = ACCUMULATORS; n < 8; n++) begin : g_unused_slots
-    assign accumulator[n] = '0;
   end
 
   always_comb begin
