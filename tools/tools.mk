@@ -52,3 +52,10 @@ UNMATCHED_SDC = SDC-002.*nothing is named|STA-03[0-9][0-9]\].* not found
 
 # Lines of the placed design's check, as the record ends
 CHECK_FAULTS = ^Check [a-z_]+: (fail|not checked)|^macros: |The run ends: (fail|not checked)
+
+# SIMULATION
+# $(call simulate,TOP,FILES,PLUSARGS) compiles and runs a bench in four
+# states. The kit's cell models are libraries with their specify blocks off,
+# so a netlist runs with zero delay and the RTL finds its clock gate cell.
+simulate = poppy sim --top $(1) --timescale 1ns/1ps --threads $(THREADS) -nospecify \
+	$(addprefix -v ,$(CELL_MODELS)) $(2) $(3)
