@@ -26,12 +26,16 @@ SS_LIBS := $(call ss_libs,RVT) $(call ss_libs,LVT) $(call ss_libs,SLVT) $(LIB_DI
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place ci-flow equiv early signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route gds final insertion insertion-selftest ci-flow equiv early signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_1_cts.odb
+route: $(BUILD)/5_route.odb
+gds: $(BUILD)/final/$(DESIGN).gds
+final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png insertion
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sum over its inputs and settings
@@ -93,6 +97,65 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 
 $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 
+# Clock tree with SLVT clock cells, and repair at both corners
+$(BUILD)/5_1_cts.stamp: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/cts.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/5_1_cts.odb: $(BUILD)/5_1_cts.stamp
+	$(call run_layout,flow/cts.tcl,$(BUILD)/4_place.odb,$@,$(LOGS)/5_1_cts.log)
+
+# Global route, repair, detailed route and fill
+$(BUILD)/5_route.stamp: $(BUILD)/5_1_cts.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/route.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
+	$(call run_layout,flow/route.tcl,$(BUILD)/5_1_cts.odb,$@,$(LOGS)/5_2_route.log)
+
+# FINAL VIEWS
+# KLayout streams the routed DEF with the cells' own layout from the
+# platform, and OpenROAD draws the picture offscreen.
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/5_route.odb
+	@mkdir -p $(@D)
+	@cp $(BUILD)/5_route.def $@
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
+	@mkdir -p $(LOGS)
+	@echo "gds: $@, log in $(LOGS)/6_gds.log"
+	@klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd top=$(DESIGN) -rd gds=$@ \
+		> $(LOGS)/6_gds.log 2>&1 || { tail -n 40 $(LOGS)/6_gds.log; exit 1; }
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+	@mkdir -p $(LOGS)
+	@echo "picture: $@, log in $(LOGS)/6_picture.log"
+	@QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(LOGS)/6_picture.log 2>&1 || { tail -n 40 $(LOGS)/6_picture.log; exit 1; }
+
+# INSERTION DELAY
+# Every flop and SRAM clock pin at SS, on the extracted routes. The selftest
+# passes only when a limit below the measured delay fails the check.
+INSERTION_INPUT ?= $(BUILD)/5_route.odb
+
+# $(call insertion_check,LIMIT,LOG)
+insertion_check = IN=$(INSERTION_INPUT) $(if $(1),INSERTION_LIMIT=$(1)) $(LAYOUT_ENV) \
+	$(call layout,scripts/insertion.tcl) > $(2) 2>&1
+
+insertion: $(INSERTION_INPUT)
+	@mkdir -p $(LOGS)
+	@echo "insertion: $(INSERTION_INPUT), log in $(LOGS)/insertion.log"
+	@$(call insertion_check,$(INSERTION_LIMIT),$(LOGS)/insertion.log) && status=0 || status=$$?; \
+	grep '^insertion: ' $(LOGS)/insertion.log || tail -n 20 $(LOGS)/insertion.log; \
+	exit $$status
+
+insertion-selftest: $(INSERTION_INPUT)
+	@mkdir -p $(LOGS)
+	@if $(call insertion_check,100,$(LOGS)/insertion_selftest.log); then \
+		echo "insertion-selftest: a limit of 100 ps was NOT caught"; exit 1; \
+	elif grep -q '^insertion: fail' $(LOGS)/insertion_selftest.log; then \
+		grep '^insertion: fail, ' $(LOGS)/insertion_selftest.log; echo "insertion-selftest: caught"; \
+	else \
+		tail -n 20 $(LOGS)/insertion_selftest.log; echo "insertion-selftest: the run ended without a verdict"; exit 1; \
+	fi
+
 # CI FLOW
 # Synthesis through placement. The placed design is then held to its
 # constraints, macro placement, supplies and clocks, and every log to
@@ -140,8 +203,19 @@ EARLY_INPUT ?= $(BUILD)/4_place.def
 early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
-signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml
+# The sign-off command first, then the project's own checks on the routed
+# netlist and layout; the target fails if either fails.
+FINAL_NETLIST := $(BUILD)/5_route.v
+
+$(FINAL_NETLIST): $(BUILD)/5_route.odb
+
+signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(FINAL_NETLIST)
+	@signoff run signoff/$(DESIGN).toml && status=0 || status=$$?; \
+	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+		VT_INPUT=$(BUILD)/final/$(DESIGN).def && exit $$status
+
+own-checks: scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
+	vt-mix vt-mix-selftest insertion insertion-selftest floorplan-check
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -164,3 +238,123 @@ floorplan-check: $(BUILD)/4_place.def $(BUILD)/1_synth.v
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(BUILD)/1_synth.v --selftest
 
 ci: model-test bench-signoff ci-flow equiv early floorplan-check
+
+# OWN CHECKS
+# Scan shift through every chain of a stitched netlist, the four-state reset
+# simulation on the RTL and on a netlist, and the Vt mix. Each selftest
+# target runs its check on a broken input and passes only when that fails.
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest vt-mix vt-mix-selftest
+
+SIMULATION := $(BUILD)/simulation
+SRAM_MODEL := tb/fakeram_256x64_model.sv
+
+# The kit models RVT cells only. A netlist is simulated from a copy in which
+# LVT and SLVT cells take the name of the RVT cell of the same function.
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+	$(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+# $(call simulation_copy,NETLIST,COPY)
+simulation_copy = mkdir -p $(dir $(2)) && sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(1) > $(2)
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(BUILD)/4_place.v
+SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
+SCAN_SIM = $(SIMULATION)/scan_$(SCAN_NAME)
+
+# $(call scan_shift,NETLIST,LENGTHS,LOG)
+scan_shift = $(call simulate,ssba_scan_tb,$(SRAM_MODEL) $(1) tb/ssba_scan_tb.sv,+lengths=$(2)) > $(3) 2>&1
+
+$(SCAN_SIM)/netlist.v $(SCAN_SIM)/lengths.txt &: $(SCAN_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(LOGS)
+	@$(call simulation_copy,$<,$(SCAN_SIM)/netlist.v)
+	@python3 scripts/scan_chains.py $< --lengths $(SCAN_SIM)/lengths.txt | tee $(LOGS)/scan_chains_$(SCAN_NAME).log
+
+scan-sim: $(SCAN_SIM)/netlist.v $(SCAN_SIM)/lengths.txt
+	@echo "scan shift: $(SCAN_NETLIST), log in $(LOGS)/scan_sim_$(SCAN_NAME).log"
+	@$(call scan_shift,$(SCAN_SIM)/netlist.v,$(SCAN_SIM)/lengths.txt,$(LOGS)/scan_sim_$(SCAN_NAME).log) \
+		&& status=0 || status=$$?; \
+	grep 'scan shift: ' $(LOGS)/scan_sim_$(SCAN_NAME).log || tail -n 20 $(LOGS)/scan_sim_$(SCAN_NAME).log; \
+	[ $$status = 0 ] && grep -q '^scan shift: PASS' $(LOGS)/scan_sim_$(SCAN_NAME).log
+
+# Two chains crossed, one chain cut, and a length one flop too long, each
+# against the lengths of the intact netlist.
+scan-sim-selftest: $(SCAN_SIM)/netlist.v $(SCAN_SIM)/lengths.txt
+	@status=0; \
+	for fault in swap cut length; do \
+		netlist=$(SCAN_SIM)/netlist.v; \
+		lengths=$(SCAN_SIM)/lengths.txt; \
+		if [ $$fault = length ]; then \
+			lengths=$(SCAN_SIM)/lengths_long.txt; \
+			awk 'NR == 3 { $$1 += 1 } { print }' $(SCAN_SIM)/lengths.txt > $$lengths; \
+			echo "broken lengths: chain 2 one flop longer"; \
+		else \
+			netlist=$(SCAN_SIM)/broken_$$fault.v; \
+			python3 scripts/scan_chains.py $(SCAN_SIM)/netlist.v --corrupt $$fault --output $$netlist | tail -n 1; \
+		fi; \
+		log=$(LOGS)/scan_sim_selftest_$$fault.log; \
+		if $(call scan_shift,$$netlist,$$lengths,$$log); then \
+			echo "scan-sim-selftest: $$fault: NOT caught"; status=1; \
+		elif grep -q 'scan shift: FAIL' $$log; then \
+			grep -E 'scan shift: (chain [0-9]+: [0-9]+ flops.* [1-9][0-9]* errors|FAIL)' $$log; \
+			echo "scan-sim-selftest: $$fault: caught"; \
+		else \
+			tail -n 20 $$log; echo "scan-sim-selftest: $$fault: the run ended without a verdict"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# RESET
+RESET_NETLIST ?= $(BUILD)/4_place.v
+RESET_NAME = $(basename $(notdir $(RESET_NETLIST)))
+
+# $(call reset_run,DESIGN_FILES,PLUSARGS,LOG)
+reset_run = $(call simulate,ssba_reset_tb,$(SRAM_MODEL) $(1) tb/ssba_reset_tb.sv,$(2)) > $(3) 2>&1
+
+# $(call reset_check,DESIGN_FILES,NAME) runs with res_tready low and high.
+define reset_check
+	@mkdir -p $(LOGS)
+	@echo "reset: $(2), logs in $(LOGS)/reset_sim_$(2)_ready*.log"
+	@status=0; \
+	for ready in 0 1; do \
+		log=$(LOGS)/reset_sim_$(2)_ready$$ready.log; \
+		plusargs=$$([ $$ready = 1 ] && echo +result_ready || true); \
+		$(call reset_run,$(1),$$plusargs,$$log) && run=0 || run=$$?; \
+		grep -E 'reset: ' $$log || tail -n 20 $$log; \
+		[ $$run = 0 ] && grep -q '^reset: PASS' $$log || status=1; \
+	done; \
+	exit $$status
+endef
+
+reset-sim:
+	$(call reset_check,$(RTL),rtl)
+
+reset-sim-netlist: $(RESET_NETLIST)
+	@$(call simulation_copy,$<,$(SIMULATION)/reset_$(RESET_NAME)/netlist.v)
+	$(call reset_check,$(SIMULATION)/reset_$(RESET_NAME)/netlist.v,$(RESET_NAME))
+
+# No reset at all, and the same check on res_tdata, which reset leaves
+# unknown.
+reset-sim-selftest:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for fault in reset_cycles=0 watch_data; do \
+		log=$(LOGS)/reset_sim_selftest_$${fault%%=*}.log; \
+		if $(call reset_run,$(RTL),+$$fault,$$log); then \
+			echo "reset-sim-selftest: +$$fault: NOT caught"; status=1; \
+		elif grep -q 'reset: FAIL' $$log; then \
+			grep -m 3 -E '^reset: ' $$log; grep 'reset: FAIL' $$log; \
+			echo "reset-sim-selftest: +$$fault: caught"; \
+		else \
+			tail -n 20 $$log; echo "reset-sim-selftest: +$$fault: the run ended without a verdict"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# VT MIX
+VT_INPUT ?= $(BUILD)/4_place.def
+
+vt-mix: $(VT_INPUT)
+	python3 scripts/vt_mix.py $(VT_INPUT)
+
+vt-mix-selftest: $(VT_INPUT)
+	python3 scripts/vt_mix.py $(VT_INPUT) --selftest

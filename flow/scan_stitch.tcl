@@ -95,7 +95,9 @@ proc buffer_level {sinks level master} {
   set groups [expr {([llength $sinks] + $scan_en_fanout - 1) / $scan_en_fanout}]
   foreach group [split_groups $sinks $groups] {
     set name scan_en_${level}_$count
-    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    # A net and an instance of one name make the written netlist illegal
+    # Verilog, so the buffer takes a name of its own.
+    set buffer [odb::dbInst_create $block [$db findMaster $master] buffer_$name]
     set net [odb::dbNet_create $block $name]
     set sum_x 0
     set sum_y 0

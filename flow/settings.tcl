@@ -109,12 +109,27 @@ set density_window 10.0
 # gates, which keeps the footprints and shortens every level alike.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_R   ;# two 25 fF SRAM clock pins and their channel
 set clock_vt_suffix _SL
 set clock_skew_target 40                  ;# ps at SS
 set insertion_limit 350                   ;# ps at SS, every flop and SRAM clock pin
+# The kit allows no double width on M5 to M7 (M5 steps from 24 to 120 nm,
+# M6 and M7 from 32 to 160 nm), so the clock rule doubles the spacing alone.
 set clock_ndr_layers M5:M7
 set macro_clock_pin clk
 set hold_margin 10                        ;# ps, at either corner
+
+# ROUTING
+set route_layer_adjustment 0.25
+# Every gap takes a decap or filler of its neighbours' Vt.
+set decap_cells {}
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # TOOL
 set_thread_count 4

@@ -6,7 +6,7 @@ and 28 ps uncertainty, on ideal clocks until the clock tree exists. Overflow
 is the placer's final overflow until a global route has been run. Area is the
 standard-cell area of the netlist at that stage (the eight SRAMs add 5,618
 um2). Hold, routing overflow and DRC need the clock tree and the router, which
-these runs did not reach.
+only route-1 reached.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,13 @@ these runs did not reach.
      - not run
      - 14,029
      - ``placement.rst``
+   * - route-1
+     - c739c38 (RTL), flow of this commit
+     - routed, filled, GDS, sign-off
+     - +31.8 (sign-off, SS)
+     - 0
+     - +8.7 ps (FF)
+     - 1 track after global route
+     - 0 router, 0 DRC
+     - 14,323
+     - ``route_signoff.rst``
