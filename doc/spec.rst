@@ -406,7 +406,9 @@ the block against the FFT engine and the DMA), with a skew target of 40 ps,
 and registers on port paths lie within 30 ps of the mean arrival. Clock
 buffers and gates are SLVT: an LVT tree measured about 300 ps at this size
 before the ICG level, leaving too little margin. Clock nets route on M5 to M7
-with double width and double spacing.
+with double spacing. The kit's M5 to M7 allow no double width (their wire
+widths step from 24 to 120 nm and from 32 to 160 nm), so the rule widens the
+spacing alone.
 
 Clock gates are ``ssba_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``,
 with the test enable on ``scan_en``: one for each lane's datapath, one for the
@@ -444,6 +446,14 @@ constraints. The flow's own constraints leave ``scan_en`` free, so the flow
 times and repairs hold on functional and shift paths together: the timer
 passes no edge through an ICG whose test enable is held at 1. Only sign-off's
 modes add the case analysis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c739c38, after the first full pass to GDS. At the
+54% starting utilization the die is 223.02 x 159.84 um (die_area_um2 =
+35,648) and the core 218.7 x 155.5 um. Later RTL changes need a reason from a
+report, a review finding or a failing test, named in the commit.
 
 Floorplan
 ---------
