@@ -52,10 +52,20 @@ The scan stitch named each scan enable buffer and its output net alike
 one name, which the netlist reader refuses, so every check that reads the
 final netlist stopped, and the extractor mixed the two names up on the 740
 buffer output nets. The buffers are now named ``buffer_scan_en_...`` and the
-nets keep their names. After the fix the layout was rebuilt and the failed
-checks rerun (``--only``): structure, crossings and equiv pass. The results
-of rtl, gatesim, power, ir and parasitics on the rebuilt layout are in
-``signoff/pending`` with their state when this was written.
+nets keep their names. After the fix the layout was rebuilt and the eight
+failed checks rerun (``--only``, 38 minutes): rtl, structure, crossings,
+equiv, gatesim, parasitics and power pass, and ``ir`` fails::
+
+   FAIL  ir   drop/VDD: 1.9583 % (at most 1.5), 13.7 mV at u_store.g_bank[4].u_sram.u_ram
+              drop/VSS: 1.8517 % (at most 1.5), 13 mV at u_store.g_bank[4].u_sram.u_ram
+
+The power of the workload is 67.5 mW. The worst drop sits at an SRAM, whose
+M4 supply pins reach the M8/M9 mesh through too few connections; denser
+straps over the SRAM row are the next fix. The other twenty checks were not
+rerun on the rebuilt layout, which differs from the first only in the names
+of the scan enable buffers (timing, insertion and router counts were
+identical). The full run's mutant check reported five survivors on this RTL;
+``runs/mutants.rst`` reasons about four of them.
 
 An earlier attempt failed ``electrical`` on 86 ports with no buffer between
 the pin and the logic; input and output buffers are now placed at the ports.
