@@ -83,7 +83,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/2_1_floorplan.odb,$@,$(LOGS)/2_2_scan_swap.log)
 
 $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/pdn.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/pdn.tcl flow/pdn_grid.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
 	$(call run_layout,flow/pdn.tcl,$(BUILD)/2_floorplan.odb,$@,$(LOGS)/3_pdn.log)
@@ -226,7 +226,7 @@ FORCE:
 # Model checks, the sign-off groups that need only the sources, the flow
 # through placement with its checks, equivalence of the placed netlist, the
 # early sign-off on the placed layout, and the floorplan and scan targets.
-.PHONY: ci model-test bench-signoff floorplan-check
+.PHONY: ci model-test bench-signoff floorplan-check ir-estimate
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -358,3 +358,18 @@ vt-mix: $(VT_INPUT)
 
 vt-mix-selftest: $(VT_INPUT)
 	python3 scripts/vt_mix.py $(VT_INPUT) --selftest
+
+# IR ESTIMATE
+# The flow's own static IR estimate, to compare grids on a routed database
+# (IR_GRID rebuilds its grid first); instance powers come from a sign-off
+# power report. Sign-off's ir check gives the figures of record.
+IR_INPUT ?= $(BUILD)/5_route.odb
+IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_GRID ?=
+IR_OUT ?= $(BUILD)/ir_estimate
+
+ir-estimate: $(IR_INPUT)
+	@mkdir -p $(LOGS)
+	@IN=$(IR_INPUT) POWER=$(IR_POWER) GRID=$(IR_GRID) OUT=$(IR_OUT) $(LAYOUT_ENV) \
+		$(call layout,scripts/ir_estimate.tcl) > $(LOGS)/ir_estimate.log 2>&1 || { tail -n 20 $(LOGS)/ir_estimate.log; exit 1; }
+	@grep -E 'ir_estimate:|Net +:|Percentage drop' $(LOGS)/ir_estimate.log

@@ -482,11 +482,15 @@ run.
 * ``re_*`` pins are on the west edge and ``res_*`` pins on the east edge, on
   M4 and M6. ``clk`` sits where its trunk to the tree is shortest, and the
   scan pins are on the south edge.
-* Signals route on M2 to M7. Power: M1 rails, straps on M8 and M9, block
-  supply pins on M9, and the SRAMs' M4 supply pins joined to the mesh.
-* Static IR drop is within 1.5% per rail at 1.2 mW per SRAM. The
-  requirements allow 3%, shared between the chip's levels because their drops
-  add, so the block takes half and leaves half to the chip's grid.
+* Signals route on M2 to M7. Power: M1 and M2 rails on the rows; straps on
+  M5 (5.4 um pitch), M6 (10.8 um), M7 (21.6 um), M8 and M9 (10.8 um); the
+  block's supply pins are the M9 straps. Over each SRAM a macro grid of M5
+  (2.16 um), M6 (4.32 um) and M7 (5.4 um) straps joins the SRAM's M4 supply
+  bars to the M8 mesh.
+* Static IR drop is within 1.5% per rail, with each SRAM at its Liberty power
+  plus 1.2 mW. The requirements allow 3%, shared between the chip's levels
+  because their drops add, so the block takes half and leaves half to the
+  chip's grid.
 * RVT, LVT and SLVT are open to synthesis and repair. The final netlist holds
   at most 32% SLVT and at least 35% RVT cells. After closure a leakage
   recovery ECO swaps cells with slack at both corners towards RVT on the

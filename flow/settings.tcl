@@ -81,12 +81,17 @@ set scan_en_pin_offset 4.0                 ;# east of clk
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
+# Most of the cells' drop is on the 18 nm rails and their via stacks up to
+# M5, so the M5 straps stand 5.4 um apart. M8 and M9 carry no signals and
+# stand at 10.8 um, and the block's supply pins are the M9 straps.
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7}
 set m7_strap {-width 0.544 -spacing 0.256 -pitch 21.6 -offset 5.4}
-set m8_strap {-width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4}
-set m9_strap {-width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4}
+set m8_strap {-width 1.6 -spacing 1.2 -pitch 10.8 -offset 5.4}
+set m9_strap {-width 1.6 -spacing 1.2 -pitch 10.8 -offset 5.4}
 set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
+set macro_m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08}
+set macro_m7_strap {-width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.35}
 set macro_grid_halo 1.0                    ;# under the row halo, so the rails below the SRAMs reach a strap
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
