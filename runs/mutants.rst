@@ -30,3 +30,13 @@ test was written for them, and they are listed here as survivors:
   ``z_last`` and ``sum_valid`` drive nothing outside the lane (the search and
   the sequencer take lane 0's), and the only edge that the lane's clock gate
   then skips adds zero to an accumulator whose sum was already taken.
+
+The whole sign-off run on route-1 drew another control mutant that
+survived, judged by the same kind of reasoning and listed here with no test
+written for it:
+
+* ``ssba_lane.sv`` line 106, lane 0's ``rst`` stuck at 0 for ``seg_start``.
+  ``seg_start`` then keeps its bits through reset, but it shifts in step with
+  ``valid``, which reset clears. A stale bit therefore only ever sits beside
+  a cleared valid bit, and its one effect, zeroing the partner operand of a
+  slope product, falls on a product that nothing accumulates.
