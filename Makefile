@@ -19,6 +19,7 @@ SDC := constraints/$(DESIGN).sdc
 # LIBRARIES
 # Slow corner of every Vt, RVT first. The first library gives the units, and
 # the SRAM view comes last because its Liberty is in ns and pF.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 ss_libs = $(sort $(wildcard $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(addsuffix _$(1)_SS_nldm_*.lib*,AO INVBUF OA SEQ SIMPLE))))
@@ -26,7 +27,7 @@ SS_LIBS := $(call ss_libs,RVT) $(call ss_libs,LVT) $(call ss_libs,SLVT) $(LIB_DI
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place cts route gds final insertion insertion-selftest ci-flow equiv early signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route leakage gds final abstract insertion insertion-selftest ci-flow equiv early signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -34,6 +35,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_1_cts.odb
 route: $(BUILD)/5_route.odb
+leakage: $(BUILD)/5_3_leakage.odb
 gds: $(BUILD)/final/$(DESIGN).gds
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png insertion
 
@@ -62,7 +64,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/1_synth.v
 
 # LAYOUT
 # Each script reads the database or netlist IN and writes the database OUT.
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) DESIGN=$(DESIGN) MODEL_SDC=$(MODEL_SDC)
 LAYOUT_COMMON := flow/settings.tcl $(SDC)
 LAYOUT_SETTINGS = $(THREADS) $(PLATFORM_DIR)
 
@@ -111,12 +113,21 @@ $(BUILD)/5_route.stamp: $(BUILD)/5_1_cts.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(call run_layout,flow/route.tcl,$(BUILD)/5_1_cts.odb,$@,$(LOGS)/5_2_route.log)
 
+# Leakage recovery: Vt swaps on the routed database, no new wires
+$(BUILD)/5_3_leakage.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(BUILD)/5_route.spef $(LAYOUT_COMMON) flow/leakage_eco.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/5_3_leakage.odb: $(BUILD)/5_3_leakage.stamp
+	$(call run_layout,flow/leakage_eco.tcl,$(BUILD)/5_route.odb,$@,$(LOGS)/5_3_leakage.log)
+
+$(BUILD)/5_3_leakage.def $(BUILD)/5_3_leakage.v: $(BUILD)/5_3_leakage.odb
+
 # FINAL VIEWS
 # KLayout streams the routed DEF with the cells' own layout from the
 # platform, and OpenROAD draws the picture offscreen.
-$(BUILD)/final/$(DESIGN).def: $(BUILD)/5_route.odb
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/5_3_leakage.odb
 	@mkdir -p $(@D)
-	@cp $(BUILD)/5_route.def $@
+	@cp $(BUILD)/5_3_leakage.def $@
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
 	@mkdir -p $(LOGS)
@@ -130,10 +141,27 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(LOGS)/6_picture.log 2>&1 || { tail -n 40 $(LOGS)/6_picture.log; exit 1; }
 
+# VIEWS FOR THE CHIP
+# A Liberty timing model a corner, each written in a session of its own,
+# and the LEF abstract with the slow one.
+MODEL_CORNERS := slow typ fast
+MODEL_SDC := constraints/$(DESIGN)_model.sdc
+
+$(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/5_3_leakage.odb flow/abstract.tcl $(MODEL_SDC)
+	@mkdir -p $(@D) $(LOGS)
+	@echo "layout: flow/abstract.tcl, corner $*, log in $(LOGS)/7_abstract_$*.log"
+	@IN=$< OUT=$@ CORNER=$* $(LAYOUT_ENV) $(call layout,flow/abstract.tcl) > $(LOGS)/7_abstract_$*.log 2>&1 \
+		|| { tail -n 40 $(LOGS)/7_abstract_$*.log; exit 1; }
+	@test -s $@
+
+$(BUILD)/final/$(DESIGN)_slow.lib: LAYOUT_ENV += LEF=$(BUILD)/final/$(DESIGN).lef
+
+abstract: $(addprefix $(BUILD)/final/$(DESIGN)_,$(addsuffix .lib,$(MODEL_CORNERS)))
+
 # INSERTION DELAY
 # Every flop and SRAM clock pin at SS, on the extracted routes. The selftest
 # passes only when a limit below the measured delay fails the check.
-INSERTION_INPUT ?= $(BUILD)/5_route.odb
+INSERTION_INPUT ?= $(BUILD)/5_3_leakage.odb
 
 # $(call insertion_check,LIMIT,LOG)
 insertion_check = IN=$(INSERTION_INPUT) $(if $(1),INSERTION_LIMIT=$(1)) $(LAYOUT_ENV) \
@@ -205,9 +233,7 @@ early: $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
 # netlist and layout; the target fails if either fails.
-FINAL_NETLIST := $(BUILD)/5_route.v
-
-$(FINAL_NETLIST): $(BUILD)/5_route.odb
+FINAL_NETLIST := $(BUILD)/5_3_leakage.v
 
 signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(FINAL_NETLIST)
 	@signoff run signoff/$(DESIGN).toml && status=0 || status=$$?; \

@@ -493,9 +493,19 @@ run.
   chip's grid.
 * RVT, LVT and SLVT are open to synthesis and repair. The final netlist holds
   at most 32% SLVT and at least 35% RVT cells. After closure a leakage
-  recovery ECO swaps cells with slack at both corners towards RVT on the
-  routed database (no re-placement, no new routing, clock network untouched),
-  and leakage at TT 25 C is recorded before and after.
+  recovery ECO (``flow/leakage_eco.tcl``) swaps cells with slack towards RVT
+  on the routed database (no re-placement, no new routing, clock network
+  untouched), and leakage at TT 25 C is recorded before and after. Logic
+  cells move from LVT and SLVT to RVT in rounds of falling slack thresholds,
+  then the SLVT cells left move to LVT; every swapped cell on or loading a
+  path that ends below the floor (the routed WNS or 15 ps, whichever is
+  lower) at SS goes back. Flops, clock gates and cells on clock nets keep
+  their Vt. Swaps slow cells down, which only helps hold at FF, and the
+  stage fails if a hold miss appears all the same.
+* The block's views for the chip are its GDS, DEF, netlist, extracted
+  parasitics, a LEF abstract and Liberty timing models at SS, TT and FF
+  (``make abstract``), each written in a session of its own from
+  constraints that hold the clock alone (``constraints/ssba_model.sdc``).
 
 Verification
 ------------

@@ -41,6 +41,18 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend fast_lib_files $lib_dir/fakeram_256x64.lib
 
+# Typical corner (TT, 0.7 V, 25 C), for the leakage figures only.
+set typ_lib_files {}
+foreach vt {RVT LVT SLVT} {
+  lappend typ_lib_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+lappend typ_lib_files $lib_dir/fakeram_256x64.lib
+
 # Cells under 1x drive are kept out of repair, as on the platform. Flops and
 # clock gates come only from the netlist and the scan swap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -136,6 +148,13 @@ foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# LEAKAGE RECOVERY
+# Cells swap to RVT (and SLVT cells left over to LVT) in rounds of falling slack thresholds (ps at SS); no
+# path may end below the floor or the routed WNS, whichever is lower.
+set leakage_thresholds {300 200 150 100 70 50 35}
+set leakage_thresholds_lvt {100 50 35}      ;# SLVT cells left, to LVT
+set leakage_slack_floor 15                 ;# the flow reads about 7 ps under sign-off (route-1)
+
 # TOOL
 set_thread_count 4
 
@@ -143,7 +162,7 @@ set_thread_count 4
 # Each stage reads a netlist (.v) or a database, with the constraints and wire
 # values, at the slow corner or at both.
 proc load_design {path {corners slow}} {
-  global lib_files fast_lib_files tech_lef cell_lefs macro_lefs sdc_file platform_dir dont_use_cells
+  global lib_files fast_lib_files typ_lib_files tech_lef cell_lefs macro_lefs sdc_file platform_dir dont_use_cells
   global signal_layers clock_layers clock_wire_layer m8_resistance m9_resistance
 
   if {$corners eq "slow"} {
@@ -151,12 +170,12 @@ proc load_design {path {corners slow}} {
       read_liberty $lib
     }
   } else {
-    define_corners slow fast
-    foreach lib $lib_files {
-      read_liberty -corner slow $lib
-    }
-    foreach lib $fast_lib_files {
-      read_liberty -corner fast $lib
+    define_corners {*}$corners
+    foreach corner $corners {
+      set files [dict get [dict create slow $lib_files fast $fast_lib_files typ $typ_lib_files] $corner]
+      foreach lib $files {
+        read_liberty -corner $corner $lib
+      }
     }
   }
   if {[file extension $path] eq ".v"} {

@@ -1,0 +1,59 @@
+Leakage recovery ECO
+====================
+
+Run route-2 (the flow of the commit that added ``flow/leakage_eco.tcl``,
+RTL of commit c739c38): ``make leakage`` on the routed database, with the
+router's extracted parasitics, the slow and fast views for timing and the
+typical views (TT, 0.7 V, 25 C) for leakage. Figures from
+``build/ssba/reports/leakage_eco.rpt`` and the stage's log.
+
+Candidates were the 42,540 LVT and SLVT logic cells. 1,017 LVT and SLVT
+flops and clock gates and 505 cells on clock nets kept their Vt, so the
+clock network and its loads stay as routed.
+
+==========  =========  =======  =========  ========
+stage       threshold  swapped  put back   WNS (SS)
+==========  =========  =======  =========  ========
+before                                     +19.4 ps
+to RVT      300 ps          31          0  +19.4 ps
+to RVT      200 ps         239          0  +19.4 ps
+to RVT      150 ps       1,029          0  +19.4 ps
+to RVT      100 ps       5,584          0  +19.5 ps
+to RVT       70 ps       6,620         32  +16.7 ps
+to RVT       50 ps       4,276        892  +15.5 ps
+to RVT       35 ps       3,206      4,112  +15.0 ps
+SLVT to LVT 100 ps          37          0  +15.0 ps
+SLVT to LVT  50 ps         584        584  +15.0 ps
+SLVT to LVT  35 ps         821          7  +15.1 ps
+==========  =========  =======  =========  ========
+
+A put-back count includes cells swapped in earlier rounds of the same stage.
+
+In the SLVT-to-LVT round at 50 ps the setup WNS fell below the 15 ps floor
+on a search-unit path (``u_search.lane_sum[3][0]`` to
+``u_search.term_i[0][20]``), and no cell that the round had swapped lay on
+that path or loaded its nets, as the script reads them. The script then put
+the whole round back and printed the path; why the path slowed is not
+understood, and is listed as a weakness of the script.
+
+Result
+------
+
+=======================================  ==========  ==========
+figure                                   before      after
+=======================================  ==========  ==========
+cells moved to RVT                                   15,949
+SLVT cells moved to LVT                              851
+TT 25 C leakage, standard cells          121.9 uW    93.5 uW (23.3% less)
+TT 25 C leakage, with the SRAMs' view    1.153 mW    1.125 mW
+setup WNS at SS (flow, extracted)        +19.4 ps    +15.1 ps
+hold WNS over SS and FF (flow)           +8.6 ps     +8.6 ps
+Vt mix, RVT / LVT / SLVT                 57.6 / 33.5 / 8.9%  72.9 / 20.8 / 6.3%
+=======================================  ==========  ==========
+
+The Vt mix is ``scripts/vt_mix.py`` on ``build/ssba/5_route.def`` and on
+the final DEF. The SRAMs' Liberty view is typical only and gives 1.03 mW of
+the total at every corner, so the standard cells' share is the figure the
+ECO moves. Insertion delay after the ECO (``make insertion``): 191.6 to
+205.9 ps, skew 14.3 ps. No cell moved and no wire changed; the GDS is
+streamed again from the new DEF.
