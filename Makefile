@@ -232,11 +232,13 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
-# netlist and layout; the target fails if either fails.
+# netlist and layout; the target fails if either fails. SIGNOFF_ARGS passes
+# options such as --record or -j to the command.
+SIGNOFF_ARGS ?=
 FINAL_NETLIST := $(BUILD)/5_3_leakage.v
 
 signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(FINAL_NETLIST)
-	@signoff run signoff/$(DESIGN).toml && status=0 || status=$$?; \
+	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) && status=0 || status=$$?; \
 	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
 		VT_INPUT=$(BUILD)/final/$(DESIGN).def && exit $$status
 
