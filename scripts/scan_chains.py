@@ -41,7 +41,9 @@ def trace(cells, alias):
             scan_inputs[pins["SI"]].append(name)
         elif REPEATER.match(master) and "A" in pins:
             repeaters[pins["A"]].append(name)
-    outputs = {}
+    # A scan output is reached on its port's own net (driven by a port
+    # buffer once the layout has them) or on a net assigned to the port.
+    outputs = {"scan_out[%d]" % chain: chain for chain in range(CHAIN_COUNT)}
     for port, net in alias.items():
         match = re.match(r"^scan_out\[(\d+)\]$", port)
         if match:
