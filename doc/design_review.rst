@@ -77,7 +77,8 @@ their test function in ``model/test_model.py``.
      - serious
      - The flow's constraints leave ``scan_en`` free; only sign-off's
        modes set it.
-     - sign-off hold in mode ``shift`` at FF after routing: +8.7 ps (route-1)
+     - sign-off hold in mode ``shift`` at FF after routing: +8.7 ps
+       (route-1), +8.3 ps (route-2)
    * - R9
      - SRAMs on both the north and south edges left a 43 um band for the
        lanes: 152 to 173% density after scan and growth.
@@ -86,7 +87,7 @@ their test function in ``model/test_model.py``.
        logic band of about 85 um.
      - placement: densest 10 um window 62.8% (place-3); global route ended
        with 1 track of overflow and detailed routing with no violation
-       (route-1)
+       (route-1, and route-2 with the denser grid)
    * - R10
      - The lane was budgeted at 8,000 cells, while its operators count up
        to 12,700, so the block grows to about 69,000 cells.
@@ -99,14 +100,17 @@ their test function in ``model/test_model.py``.
      - serious
      - SLVT clock buffers and gates, set after the tree; the ECO leaves the
        clock network alone, and insertion is measured after it.
-     - insertion script after the tree: 213.8 ps (route-1); after the ECO
-       not run yet
+     - insertion script after the tree: 213.8 ps (route-1); after the
+       leakage ECO 205.9 ps, skew 14.3 ps, with no clock cell changed
+       (route-2, ``runs/leakage_eco.rst``)
    * - R12
      - The block took all of the 3% IR drop, while the chip's grid adds 1.3
        to 2.7%.
      - serious
-     - The block's limit is 1.5%, and the rest is left to the chip.
-     - sign-off ``ir``: 1.96% on VDD, open in ``signoff/pending``
+     - The block's limit is 1.5%, and the rest is left to the chip. The
+       grid was made denser where the drop sat (``runs/ir_grid.rst``).
+     - sign-off ``ir``: 1.96% on VDD (route-1); 0.83% on VDD and 0.76% on
+       VSS (route-2, whole run)
    * - R13
      - A 1,024-entry quarter-wave table cannot hold cos 0, so the mirrored
        index gave a (0, 0) phasor at phase 0, the commonest phase.

@@ -36,6 +36,13 @@ that path or loaded its nets, as the script reads them. The script then put
 the whole round back and printed the path; why the path slowed is not
 understood, and is listed as a weakness of the script.
 
+The stage's end check, which fails it when the setup WNS ends below the
+floor or a hold miss appears, stopped two earlier forms of the script: with
+the floor at the routed WNS (+19.4 ps), it ended at +19.2 ps, and with the
+floor at 15 ps but no whole-round put-back, at +14.8 ps. Neither wrote a
+database. The 15 ps floor allows for the flow reading about 7 ps under
+sign-off on route-1 (+24.7 against +31.8 ps).
+
 Result
 ------
 

@@ -6,7 +6,7 @@ and 28 ps uncertainty, on ideal clocks until the clock tree exists. Overflow
 is the placer's final overflow until a global route has been run. Area is the
 standard-cell area of the netlist at that stage (the eight SRAMs add 5,618
 um2). Hold, routing overflow and DRC need the clock tree and the router, which
-only route-1 reached.
+only route-1 and route-2 reached.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ only route-1 reached.
      - 14,029
      - ``placement.rst``
    * - route-1
-     - c739c38 (RTL), flow of this commit
+     - c739c38 (RTL), flow of 5f4ed3b
      - routed, filled, GDS, sign-off
      - +31.8 (sign-off, SS)
      - 0
@@ -71,3 +71,15 @@ only route-1 reached.
      - 0 router, 0 DRC
      - 14,323
      - ``route_signoff.rst``
+   * - route-2
+     - c739c38 (RTL), flow of e0ff20f
+     - denser grid, routed, leakage ECO, GDS, whole sign-off (SIGNOFF PASS)
+       and own checks
+     - +20.4 (sign-off, SS)
+     - 0
+     - +8.3 ps (FF)
+     - 1 track after global route
+     - 0 router, 0 DRC
+     - 14,335
+     - ``ir_grid.rst``, ``leakage_eco.rst``, ``route2_signoff.rst``,
+       ``signoff.csv``
