@@ -15,43 +15,29 @@ set cell_lefs [list \
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 
 # TIMING LIBRARIES
-# Slow corner (SS, 0.63 V, 100 C) for every Vt. The SRAM view is typical
-# only, and its derate is in the constraints.
-set lib_files {}
-foreach vt {RVT LVT SLVT} {
-  lappend lib_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# kit_libs CORNER lists every Vt of the kit at one corner, then the SRAM view,
+# which is typical only and serves every corner (its derate is in the
+# constraints).
+proc kit_libs {corner} {
+  global lib_dir
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend files $lib_dir/fakeram_256x64.lib
+  return $files
 }
-lappend lib_files $lib_dir/fakeram_256x64.lib
-
-# Fast corner (FF) for hold from the clock tree on. The SRAM has no fast
-# view, so its typical one serves both corners.
-set fast_lib_files {}
-foreach vt {RVT LVT SLVT} {
-  lappend fast_lib_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-lappend fast_lib_files $lib_dir/fakeram_256x64.lib
-
-# Typical corner (TT, 0.7 V, 25 C), for the leakage figures only.
-set typ_lib_files {}
-foreach vt {RVT LVT SLVT} {
-  lappend typ_lib_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-lappend typ_lib_files $lib_dir/fakeram_256x64.lib
+# Slow corner (SS, 0.63 V, 100 C) for setup and repair; fast corner (FF) for
+# hold from the clock tree on; typical corner (TT, 0.7 V, 25 C) for the
+# leakage figures and the typical view.
+set lib_files [kit_libs SS]
+set fast_lib_files [kit_libs FF]
+set typ_lib_files [kit_libs TT]
 
 # Cells under 1x drive are kept out of repair, as on the platform. Flops and
 # clock gates come only from the netlist and the scan swap.
