@@ -69,8 +69,17 @@ What the run does not settle
   V2.M3.AUX.2 (2,468 to 4,954), where the grid now has twice the M8 and M5
   straps, and 4 markers of LIG.LISD.S.7 appear; the windows differ between
   the runs.
+* A second draw of DRC windows on the same GDS (``signoff run
+  signoff/ssba.toml --only drc --seed 2``) passed too: 74 windows, 44,269
+  unjudged markers in 15 stock rules. Windows that neither draw took are
+  unchecked.
 * The ``rtl`` check proves 8,919 of 11,071 registers' next states and
   rests 2,152 compare points (lane cross products) on 20,000 random cycles.
+  The project's own equivalence check on the final netlist, ``make equiv
+  EQUIVALENCE_NETLIST=build/ssba/5_3_leakage.v``, ended ``Verdict:
+  EQUIVALENT (exit 0)`` against the RTL in 1 min 44 s, with scan enable
+  held low and the scan outputs off both designs; that proof is the
+  project's, not sign-off's.
 * Hold at FF is +8.3 ps on a scan-in path, the thinnest margin of the run.
 
 Own checks
