@@ -66,7 +66,8 @@ RTL with ``scan_en`` held low::
    PASS  exceptions   3 of 3 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          20 of 20 items passed
-   Verdict: EQUIVALENT (exit 0)
+
+The equivalence check's verdict line is kept in ``tools/log_excerpts.rst``.
 
 Not run: global routing (routing overflow), the clock tree, hold and the
 fast corner.

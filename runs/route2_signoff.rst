@@ -76,10 +76,10 @@ What the run does not settle
 * The ``rtl`` check proves 8,919 of 11,071 registers' next states and
   rests 2,152 compare points (lane cross products) on 20,000 random cycles.
   The project's own equivalence check on the final netlist, ``make equiv
-  EQUIVALENCE_NETLIST=build/ssba/5_3_leakage.v``, ended ``Verdict:
-  EQUIVALENT (exit 0)`` against the RTL in 1 min 44 s, with scan enable
-  held low and the scan outputs off both designs; that proof is the
-  project's, not sign-off's.
+  EQUIVALENCE_NETLIST=build/ssba/5_3_leakage.v``, proved it equivalent to
+  the RTL in 1 min 44 s, with scan enable held low and the scan outputs off
+  both designs (verdict line in ``tools/log_excerpts.rst``); that proof is
+  the project's, not sign-off's.
 * Hold at FF is +8.3 ps on a scan-in path, the thinnest margin of the run.
 
 Own checks
