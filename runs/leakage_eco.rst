@@ -32,9 +32,19 @@ A put-back count includes cells swapped in earlier rounds of the same stage.
 In the SLVT-to-LVT round at 50 ps the setup WNS fell below the 15 ps floor
 on a search-unit path (``u_search.lane_sum[3][0]`` to
 ``u_search.term_i[0][20]``), and no cell that the round had swapped lay on
-that path or loaded its nets, as the script reads them. The script then put
-the whole round back and printed the path; why the path slowed is not
-understood, and is listed as a weakness of the script.
+that path or loaded its nets. The script then put the whole round back and
+printed the path.
+
+The cause was found afterwards by bisection on the final database (a
+scratch session, not a flow stage): moving ``u_search._14291_`` alone from
+SLVT to LVT lowered that path's slack from +15.05 to +14.93 ps. The cell
+drives the B1 input of ``u_search._14368_``, whose A1 input is on the path.
+The timer keeps one worst slew per pin, so the slower slew arriving on B1
+became the slew at the cell's output and slowed every stage after it. The
+script puts back cells on a failing path and the loads of its nets, but not
+the drivers of the path cells' other inputs; with those added, the round
+would not have needed to go back whole. That change is not in the route-2
+layout.
 
 The stage's end check, which fails it when the setup WNS ends below the
 floor or a hold miss appears, stopped two earlier forms of the script: with
