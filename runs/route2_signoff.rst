@@ -19,7 +19,15 @@ Verdict
      excepted_endpoints=0
 
 ``record`` is N/A in this run because it wrote the figures rather than
-compared them; a later whole run compares against them.
+compared them. A second whole run, ``make signoff`` without options, on
+the layout rebuilt from commit 8f539d7 (whose routed and final DEF and
+netlist equal this run's, byte for byte) compared them::
+
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS ssba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures, and the own checks after it passed too (``make
+signoff`` exit 0).
 
 Excerpts
 --------
