@@ -37,7 +37,7 @@ cts: $(BUILD)/5_1_cts.odb
 route: $(BUILD)/5_route.odb
 leakage: $(BUILD)/5_3_leakage.odb
 gds: $(BUILD)/final/$(DESIGN).gds
-final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png insertion
+final: $(addprefix $(BUILD)/final/$(DESIGN).,def gds v spef png) insertion
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sum over its inputs and settings
@@ -128,6 +128,12 @@ $(BUILD)/5_3_leakage.def $(BUILD)/5_3_leakage.v: $(BUILD)/5_3_leakage.odb
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/5_3_leakage.odb
 	@mkdir -p $(@D)
 	@cp $(BUILD)/5_3_leakage.def $@
+
+# The netlist and the router's extracted parasitics (the platform's
+# extraction rules) of the same database, for the chip's timing and LVS.
+$(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).%: $(BUILD)/5_3_leakage.odb
+	@mkdir -p $(@D)
+	@cp $(BUILD)/5_3_leakage.$* $@
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
 	@mkdir -p $(LOGS)
