@@ -249,7 +249,7 @@ signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/
 		VT_INPUT=$(BUILD)/final/$(DESIGN).def && exit $$status
 
 own-checks: scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
-	vt-mix vt-mix-selftest insertion insertion-selftest floorplan-check
+	vt-mix vt-mix-selftest insertion insertion-selftest floorplan-check clock-layers
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -260,7 +260,7 @@ FORCE:
 # Model checks, the sign-off groups that need only the sources, the flow
 # through placement with its checks, equivalence of the placed netlist, the
 # early sign-off on the placed layout, and the floorplan and scan targets.
-.PHONY: ci model-test bench-signoff floorplan-check ir-estimate
+.PHONY: ci model-test bench-signoff floorplan-check ir-estimate clock-layers
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -392,6 +392,11 @@ vt-mix: $(VT_INPUT)
 
 vt-mix-selftest: $(VT_INPUT)
 	python3 scripts/vt_mix.py $(VT_INPUT) --selftest
+
+# CLOCK LAYERS
+# A report, not a check: routed clock length per layer, trunk and leaf nets.
+clock-layers: $(BUILD)/final/$(DESIGN).def
+	python3 scripts/clock_layers.py $<
 
 # IR ESTIMATE
 # The flow's own static IR estimate, to compare grids on a routed database

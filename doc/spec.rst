@@ -405,10 +405,18 @@ macro tree. Insertion delay is at most 350 ps at SS (so the chip can balance
 the block against the FFT engine and the DMA), with a skew target of 40 ps,
 and registers on port paths lie within 30 ps of the mean arrival. Clock
 buffers and gates are SLVT: an LVT tree measured about 300 ps at this size
-before the ICG level, leaving too little margin. Clock nets route on M5 to M7
-with double spacing. The kit's M5 to M7 allow no double width (their wire
-widths step from 24 to 120 nm and from 32 to 160 nm), so the rule widens the
-spacing alone.
+before the ICG level, leaving too little margin. Clock nets carry a
+double-spacing rule on M5 to M7. The kit's M5 to M7 allow no double width
+(their wire widths step from 24 to 120 nm and from 32 to 160 nm), so the rule
+widens the spacing alone.
+
+The router keeps the tree's trunk nets, which reach only buffers and clock
+gates, on M5 to M7. Its clock layer range does not cover a net that reaches
+a register's or a macro's clock pin, so the leaf nets route on the signal
+layers M2 to M7, and most of their length lies on M2 to M4. This departs
+from the plan's clock nets on M5 to M7 for the leaves; ``make clock-layers``
+(``scripts/clock_layers.py``) reports the split on the final DEF, and the
+figures of route-2 are in the README.
 
 Clock gates are ``ssba_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``,
 with the test enable on ``scan_en``: one for each lane's datapath, one for the

@@ -89,6 +89,16 @@ What the run does not settle
   both designs (verdict line in ``tools/log_excerpts.rst``); that proof is
   the project's, not sign-off's.
 * Hold at FF is +8.3 ps on a scan-in path, the thinnest margin of the run.
+* Clock wiring by layer on the final DEF (``make clock-layers``, run after
+  the sign-off runs on the same DEF)::
+
+     clock_layers: trunk nets 89, 5513 um: M2 7 um (0%), M3 3 um (0%), M4 19 um (0%), M5 395 um (7%), M6 2881 um (52%), M7 2207 um (40%)
+     clock_layers: leaf nets 424, 13481 um: M2 1563 um (12%), M3 4259 um (32%), M4 4103 um (30%), M5 2132 um (16%), M6 755 um (6%), M7 669 um (5%)
+
+  The trunks keep to M5 to M7, but the leaf nets, which the router's clock
+  layer range leaves out, lie 74% on M2 to M4: the plan's clock nets on M5
+  to M7 are not met for the leaves. No sign-off check reads the layers of
+  clock wires; skew (14.3 ps) and the clock slew limit are met as routed.
 
 Own checks
 ----------
