@@ -106,12 +106,17 @@ $(BUILD)/5_1_cts.stamp: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_1_cts.odb: $(BUILD)/5_1_cts.stamp
 	$(call run_layout,flow/cts.tcl,$(BUILD)/4_place.odb,$@,$(LOGS)/5_1_cts.log)
 
-# Global route, repair, detailed route and fill
+# Global route, repair, fill and detailed route, in four sessions: the two
+# that load no timing views route every clock net, leaves too, on M5 to M7
 $(BUILD)/5_route.stamp: $(BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/route.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/route_global.tcl flow/route_guides.tcl flow/route_repair.tcl flow/route_wires.tcl flow/route_timing.tcl,$(LAYOUT_SETTINGS))
 
+$(BUILD)/5_route.odb: LAYOUT_ENV += GUIDES=$(BUILD)/5_2_0.guide
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
-	$(call run_layout,flow/route.tcl,$(BUILD)/5_1_cts.odb,$@,$(LOGS)/5_2_route.log)
+	$(call run_layout,flow/route_guides.tcl,$(BUILD)/5_1_cts.odb,$(BUILD)/5_2_0.guide,$(LOGS)/5_2_0_guides.log)
+	$(call run_layout,flow/route_repair.tcl,$(BUILD)/5_1_cts.odb,$(BUILD)/5_2_1_repair.odb,$(LOGS)/5_2_1_repair.log)
+	$(call run_layout,flow/route_wires.tcl,$(BUILD)/5_2_1_repair.odb,$@,$(LOGS)/5_2_2_wires.log)
+	$(call run_layout,flow/route_timing.tcl,$@,$@,$(LOGS)/5_2_3_timing.log)
 
 # Leakage recovery: Vt swaps on the routed database, no new wires
 $(BUILD)/5_3_leakage.stamp: $(BUILD)/5_route.odb FORCE
