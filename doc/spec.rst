@@ -410,13 +410,14 @@ double-spacing rule on M5 to M7. The kit's M5 to M7 allow no double width
 (their wire widths step from 24 to 120 nm and from 32 to 160 nm), so the rule
 widens the spacing alone.
 
-The router keeps the tree's trunk nets, which reach only buffers and clock
-gates, on M5 to M7. Its clock layer range does not cover a net that reaches
-a register's or a macro's clock pin, so the leaf nets route on the signal
-layers M2 to M7, and most of their length lies on M2 to M4. This departs
-from the plan's clock nets on M5 to M7 for the leaves; ``make clock-layers``
-(``scripts/clock_layers.py``) reports the split on the final DEF, and the
-figures of route-2 are in the README.
+The router gives its clock layer range only to clock nets that reach no
+register or macro clock pin, and it tells those pins from the timing views.
+The route stage therefore makes its global routes in sessions that load no
+timing views, where every clock net, leaves included, keeps to M5 to M7 and
+reaches the pins below by via stacks; the timing repair in between reads
+those routes as guides. ``make clock-layers`` (``scripts/clock_layers.py``)
+reports the clock wiring by layer on the final DEF; the figures are in the
+README.
 
 Clock gates are ``ssba_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``,
 with the test enable on ``scan_en``: one for each lane's datapath, one for the

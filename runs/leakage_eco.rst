@@ -74,3 +74,13 @@ the total at every corner, so the standard cells' share is the figure the
 ECO moves. Insertion delay after the ECO (``make insertion``): 191.6 to
 205.9 ps, skew 14.3 ps. No cell moved and no wire changed; the GDS is
 streamed again from the new DEF.
+
+Route-3
+-------
+
+The same script on route-3's routed database (``runs/route3_signoff.rst``),
+from ``build/ssba/reports/leakage_eco.rpt`` and the stage's log: of 42,995
+LVT and SLVT logic cells, 13,774 moved to RVT and 2,420 SLVT cells to LVT;
+TT 25 C standard-cell leakage 147.6 to 102.6 uW (30.5% less); setup WNS at
+SS 8.0 to 8.1 ps with the floor at 8.0 ps (the routed WNS); hold 6.7 ps
+before and after. The 50 ps round to RVT put back 5,073 cells.

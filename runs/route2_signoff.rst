@@ -5,7 +5,8 @@ Run route-2: the RTL of commit c739c38 with the flow of commit e0ff20f
 (grid of ``runs/ir_grid.rst``, leakage ECO of ``runs/leakage_eco.rst``),
 built by ``make final abstract``, then ``make signoff SIGNOFF_ARGS="--record
 -j 6"`` on the tree of commit 8e30c63 (the record and these notes came
-after). The sign-off command took 55 minutes. Its figures are in ``runs/signoff.csv``.
+after). The sign-off command took 55 minutes. Its figures were recorded in
+``runs/signoff.csv`` at commit f2b527c; route-3's record has replaced them.
 
 Verdict
 -------
@@ -79,8 +80,10 @@ What the run does not settle
   the runs.
 * A second draw of DRC windows on the same GDS (``signoff run
   signoff/ssba.toml --only drc --seed 2``) passed too: 74 windows, 44,269
-  unjudged markers in 15 stock rules. Windows that neither draw took are
-  unchecked.
+  unjudged markers in 15 stock rules. Six more draws (``--seed`` 3 to 8,
+  each ``--only drc -j 4`` with its own ``--out``) passed too. Over the
+  eight draws, 244 of the 368 windows were checked (counted by the centre of
+  each window's clip on the 23 by 16 grid); the other 124 are unchecked.
 * The ``rtl`` check proves 8,919 of 11,071 registers' next states and
   rests 2,152 compare points (lane cross products) on 20,000 random cycles.
   The project's own equivalence check on the final netlist, ``make equiv

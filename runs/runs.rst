@@ -83,3 +83,14 @@ only route-1 and route-2 reached.
      - 14,335
      - ``ir_grid.rst``, ``leakage_eco.rst``, ``route2_signoff.rst``,
        ``signoff.csv``
+   * - route-3
+     - c739c38 (RTL), flow of c509656
+     - leaf clock nets on M5 to M7, routed, leakage ECO, GDS, whole sign-off
+       (SIGNOFF PASS) and own checks
+     - +14.3 (sign-off, SS)
+     - 0
+     - +8.0 ps (FF)
+     - 0 after global route
+     - 0 router, 0 DRC
+     - 14,285
+     - ``route3_signoff.rst``, ``leakage_eco.rst``, ``signoff.csv``
