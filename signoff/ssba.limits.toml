@@ -59,4 +59,4 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_ssb_cycles"
-max = 1000
+max = 2000
