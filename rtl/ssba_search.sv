@@ -1,6 +1,6 @@
 // DMRS index search: eight hypothesis correlators and a score compare.
 module ssba_search #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -119,7 +119,7 @@ module ssba_search #(
           part_q[h][lane] = TERM_BITS'(lane_difference[lane]) ^ {TERM_BITS{~bits[h][lane][1]}};
         end
         carries_i[h] = carries_i[h] + 3'(bits[h][lane][0]);
-        carries_q[h] = carries_q[h] + 3'(~bits[h][lane][1]);
+        carries_q[h] = carries_q[h] + {2'b00, ~bits[h][lane][1]};
       end
     end
   end
