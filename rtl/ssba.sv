@@ -1,6 +1,6 @@
 // SSB beam analyzer top level.
 module ssba #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,6 +26,13 @@ module ssba #(
 
   // The chains are stitched after synthesis.
   assign scan_out = '0;
+
+  // LANE COUNT
+  // The store, the sequencer and the lanes read one word a cycle, which
+  // serves two lanes only.
+  if (LANES != 2) begin : g_lane_count
+    $error("ssba: LANES is %0d, and only 2 is supported", LANES);
+  end
 
   // RESET
   localparam int LEAF_INGEST = 0;
@@ -88,9 +95,9 @@ module ssba #(
   // STORE
   logic        read_enable;
   logic [1:0]  read_slot;
+  logic        read_odd;
   logic [6:0]  read_address;
-  logic [63:0] read_even;
-  logic [63:0] read_odd;
+  logic [63:0] read_data;
 
   ssba_store u_store (
     .clk           (clk),
@@ -100,9 +107,9 @@ module ssba #(
     .write_data    (write_data),
     .read_enable   (read_enable),
     .read_slot     (read_slot),
+    .read_odd      (read_odd),
     .read_address  (read_address),
-    .read_even     (read_even),
-    .read_odd      (read_odd)
+    .read_data     (read_data)
   );
 
   // SEQUENCER
@@ -114,6 +121,7 @@ module ssba #(
   logic [1:0]              tag_kind;
   logic                    tag_last;
   logic [6:0]              tag_word;
+  logic                    tag_odd;
   logic [LANES-1:0][7:0]   tag_k;
   logic [LANES-1:0][1:0]   tag_l;
   logic                    tag_spacing4;
@@ -161,12 +169,14 @@ module ssba #(
     .refgen_ready           (refgen_ready),
     .read_enable            (read_enable),
     .read_slot              (read_slot),
+    .read_odd               (read_odd),
     .read_address           (read_address),
     .tag_valid              (tag_valid),
     .tag_pass               (tag_pass),
     .tag_kind               (tag_kind),
     .tag_last               (tag_last),
     .tag_word               (tag_word),
+    .tag_odd                (tag_odd),
     .tag_k                  (tag_k),
     .tag_l                  (tag_l),
     .tag_spacing4           (tag_spacing4),
@@ -196,9 +206,9 @@ module ssba #(
   );
 
   // REFERENCE GENERATOR
-  logic [3:0][1:0]             ref_kind;
-  logic [3:0]                  ref_bit_i;
-  logic [3:0]                  ref_bit_q;
+  logic [LANES-1:0][1:0]       ref_kind;
+  logic [LANES-1:0]            ref_bit_i;
+  logic [LANES-1:0]            ref_bit_q;
   logic [7:0][LANES-1:0][1:0]  hyp_bits;
 
   ssba_refgen u_refgen (
@@ -209,6 +219,7 @@ module ssba #(
     .ready     (refgen_ready),
     .tag_valid (tag_valid),
     .tag_word  (tag_word),
+    .tag_odd   (tag_odd),
     .index     (search_index),
     .ref_kind  (ref_kind),
     .ref_bit_i (ref_bit_i),
@@ -217,8 +228,7 @@ module ssba #(
   );
 
   // LANES
-  // Lanes 0 and 1 take the low and high RE of the even bank word, lanes 2
-  // and 3 those of the odd bank word.
+  // Lane 0 takes the low RE of each word read and lane 1 the high RE.
   logic [LANES-1:0]       z_valid;
   logic [LANES-1:0][17:0] z_i;
   logic [LANES-1:0][17:0] z_q;
@@ -230,20 +240,6 @@ module ssba #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int NEIGHBOUR = lane ^ 1;
-
-    logic [63:0] word;
-    logic [17:0] partner_i;
-    logic [17:0] partner_q;
-
-    assign word = lane < 2 ? read_even : read_odd;
-
-    if (lane < 2) begin : g_cross
-      assign partner_i = m_i[lane + 2];
-      assign partner_q = m_q[lane + 2];
-    end else begin : g_no_cross
-      assign partner_i = '0;
-      assign partner_q = '0;
-    end
 
     ssba_lane #(
       .LANE (lane)
@@ -267,15 +263,13 @@ module ssba #(
       .tag_spacing4  (tag_spacing4),
       .tag_seg_start (tag_seg_start),
       .tag_cross_ok  (tag_cross_ok),
-      .re_i          (word[32 * (lane % 2) +: 16]),
-      .re_q          (word[32 * (lane % 2) + 16 +: 16]),
+      .re_i          (read_data[32 * lane +: 16]),
+      .re_q          (read_data[32 * lane + 16 +: 16]),
       .ref_kind      (ref_kind[lane]),
       .ref_bit_i     (ref_bit_i[lane]),
       .ref_bit_q     (ref_bit_q[lane]),
       .nb_i          (m_i[NEIGHBOUR]),
       .nb_q          (m_q[NEIGHBOUR]),
-      .xn_i          (partner_i),
-      .xn_q          (partner_q),
       .z_valid       (z_valid[lane]),
       .z_i           (z_i[lane]),
       .z_q           (z_q[lane]),

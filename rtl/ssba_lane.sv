@@ -35,11 +35,9 @@ module ssba_lane #(
   input  logic               ref_bit_i,
   input  logic               ref_bit_q,
 
-  // NEIGHBOUR LANES AT A6
+  // OTHER LANE AT A6
   input  logic signed [17:0] nb_i,
   input  logic signed [17:0] nb_q,
-  input  logic signed [17:0] xn_i,
-  input  logic signed [17:0] xn_q,
 
   // DEROTATED RE AT A4
   output logic               z_valid,
@@ -66,8 +64,7 @@ module ssba_lane #(
   localparam logic signed [32:0] BPSK_LEVEL = 33'sd23170;
   localparam logic signed [33:0] ROUND_HALF_15 = 34'sd16384;
   localparam logic signed [32:0] ROUND_HALF_14 = 33'sd8192;
-  localparam bit HAS_CROSS = LANE < 2;
-  localparam bit SLOPE_FROM_PREVIOUS = (LANE % 2) == 0;
+  localparam bit SLOPE_FROM_PREVIOUS = LANE == 0;
 
   // CLOCK GATE
   logic       gated_clk;
@@ -307,8 +304,14 @@ module ssba_lane #(
   assign m_q = mq_q[17:0];
 
   // A7 OPERANDS
-  logic signed [17:0] previous_nb_i;
-  logic signed [17:0] previous_nb_q;
+  // Reads alternate between the even and odd bank, so the low RE's slope
+  // partner, the high RE of the word before in the same bank, is the other
+  // lane's value of two cycles ago. The cross partner of an odd word is the
+  // even word of the cycle before, in this lane.
+  logic signed [17:0] previous_nb_i [2];
+  logic signed [17:0] previous_nb_q [2];
+  logic signed [17:0] previous_m_i;
+  logic signed [17:0] previous_m_q;
   logic signed [17:0] partner_i;
   logic signed [17:0] partner_q;
   logic               partner_zero;
@@ -319,15 +322,19 @@ module ssba_lane #(
   logic signed [17:0] cross_left_i;
   logic signed [17:0] cross_left_q;
 
-  assign partner_i = SLOPE_FROM_PREVIOUS ? previous_nb_i : nb_i;
-  assign partner_q = SLOPE_FROM_PREVIOUS ? previous_nb_q : nb_q;
+  assign partner_i = SLOPE_FROM_PREVIOUS ? previous_nb_i[1] : nb_i;
+  assign partner_q = SLOPE_FROM_PREVIOUS ? previous_nb_q[1] : nb_q;
   assign partner_zero = SLOPE_FROM_PREVIOUS && seg_start[6];
   assign error_i = z_delay_i[6] - mq_i;
   assign error_q = z_delay_q[6] - mq_q;
 
   always_ff @(posedge gated_clk) begin
-    previous_nb_i <= nb_i;
-    previous_nb_q <= nb_q;
+    previous_nb_i[0] <= nb_i;
+    previous_nb_q[0] <= nb_q;
+    previous_nb_i[1] <= previous_nb_i[0];
+    previous_nb_q[1] <= previous_nb_q[0];
+    previous_m_i <= m_i;
+    previous_m_q <= m_q;
     if (kind[6] == KIND_RESIDUAL) begin
       left[0] <= error_i;
       right[0] <= error_i;
@@ -347,8 +354,8 @@ module ssba_lane #(
       left[3] <= mq_i;
       right[3] <= partner_zero ? '0 : 19'(partner_q);
     end
-    cross_left_i <= cross_ok[6] ? xn_i : '0;
-    cross_left_q <= cross_ok[6] ? xn_q : '0;
+    cross_left_i <= cross_ok[6] ? previous_m_i : '0;
+    cross_left_q <= cross_ok[6] ? previous_m_q : '0;
   end
 
   // A8 SECOND-LEVEL PRODUCTS
@@ -369,21 +376,16 @@ module ssba_lane #(
     m_delay_q <= m_operand_q;
   end
 
-  if (HAS_CROSS) begin : g_cross_products
-    always_ff @(posedge gated_clk) begin
-      cross_product[0] <= cross_left_i * m_operand_i;
-      cross_product[1] <= cross_left_q * m_operand_q;
-      cross_product[2] <= cross_left_q * m_operand_i;
-      cross_product[3] <= cross_left_i * m_operand_q;
-    end
-  end else begin : g_no_cross_products
-    assign cross_product = '{default: '0};
+  // X takes the odd word times the conjugate of the even one.
+  always_ff @(posedge gated_clk) begin
+    cross_product[0] <= cross_left_i * m_operand_i;
+    cross_product[1] <= cross_left_q * m_operand_q;
+    cross_product[2] <= cross_left_i * m_operand_q;
+    cross_product[3] <= cross_left_q * m_operand_i;
   end
 
   // A9 ACCUMULATORS
   // Slots hold C, S1, S4 and X in a fit pass, E and P in a residual pass.
-  // Lanes 2 and 3 have no cross products, so their slots 6 and 7 stay zero.
-  localparam int ACCUMULATORS = HAS_CROSS ? 8 : 6;
   localparam logic [7:0] SUBTRACT = 8'b1010_1000;
 
   logic signed [47:0] addend_a [8];
@@ -410,15 +412,11 @@ module ssba_lane #(
   end
 
   for (genvar n = 0; n < 8; n++) begin : g_accumulator
-    if (n < ACCUMULATORS) begin : g_used
-      always_ff @(posedge gated_clk) begin
-        if (SUBTRACT[n])
-          accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] - addend_b[n];
-        else
-          accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] + addend_b[n];
-      end
-    end else begin : g_unused
-      assign accumulator[n] = '0;
+    always_ff @(posedge gated_clk) begin
+      if (SUBTRACT[n])
+        accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] - addend_b[n];
+      else
+        accumulator[n] <= (restart ? '0 : accumulator[n]) + addend_a[n] + addend_b[n];
     end
   end
 

@@ -13,15 +13,16 @@ module ssba_refgen
   // WORD TAGS AT A0
   input  logic                 tag_valid,
   input  logic [6:0]           tag_word,
+  input  logic                 tag_odd,
 
   // CHOSEN HYPOTHESIS
   input  logic [2:0]           index,
 
   // REFERENCE AT A4
-  output logic [3:0][1:0]      ref_kind,
-  output logic [3:0]           ref_bit_i,
-  output logic [3:0]           ref_bit_q,
-  output logic [7:0][3:0][1:0] hyp_bits   // [hypothesis][lane] = {bit_q, bit_i}
+  output logic [1:0][1:0]      ref_kind,
+  output logic [1:0]           ref_bit_i,
+  output logic [1:0]           ref_bit_q,
+  output logic [7:0][1:0][1:0] hyp_bits   // [hypothesis][lane] = {bit_q, bit_i}
 );
 
   localparam logic [1:0] REF_PAD = 2'd0;
@@ -161,11 +162,17 @@ module ssba_refgen
 
   // TAG PIPELINE TO A3
   // The word is decoded at A2, so that the wide register enables at A3
-  // start from flops.
+  // start from flops. The registers hold four REs, an even and odd word
+  // pair, and step after the odd word, so they reload only between pairs.
   logic [2:1]      valid;
   logic [2:1][6:0] word;
+  logic [2:1]      odd;
+  logic            odd_half;
   logic            pss_word;
+  logic            pss_step;
+  logic            pss_pad;
   logic            dmrs_word;
+  logic            dmrs_step;
   logic            upper_word;
   logic            pss_end;
   logic            dmrs_end;
@@ -174,20 +181,27 @@ module ssba_refgen
     if (rst) begin
       valid <= '0;
       pss_word <= 1'b0;
+      pss_step <= 1'b0;
       dmrs_word <= 1'b0;
+      dmrs_step <= 1'b0;
       pss_end <= 1'b0;
       dmrs_end <= 1'b0;
     end else begin
       valid <= {valid[1], tag_valid};
       pss_word <= valid[2] && word[2] <= 7'd63;
+      pss_step <= valid[2] && odd[2] && word[2] <= 7'd63;
       dmrs_word <= valid[2] && word[2] >= 7'd64;
-      pss_end <= valid[2] && word[2] == 7'd63;
-      dmrs_end <= valid[2] && word[2] == 7'd99;
+      dmrs_step <= valid[2] && odd[2] && word[2] >= 7'd64;
+      pss_end <= valid[2] && odd[2] && word[2] == 7'd63;
+      dmrs_end <= valid[2] && odd[2] && word[2] == 7'd99;
     end
   end
 
   always_ff @(posedge clk) begin
     word <= {word[1], tag_word};
+    odd <= {odd[1], tag_odd};
+    odd_half <= odd[2];
+    pss_pad <= word[2] == 7'd63;
     upper_word <= word[2] >= 7'd94;
   end
 
@@ -201,7 +215,7 @@ module ssba_refgen
       pss <= pss_start;
       sss_x0 <= sss_x0_start;
       sss_x1 <= sss_x1_start;
-    end else if (pss_word) begin
+    end else if (pss_step) begin
       pss <= pss_step2(pss);
       sss_x0 <= pss_step2(sss_x0);
       sss_x1 <= sss_x1_step2(sss_x1);
@@ -264,7 +278,7 @@ module ssba_refgen
       x1_even <= GOLD_X1_STATE[0];
       x1_upper <= GOLD_X1_STATE[1];
       x1_odd <= GOLD_X1_STATE[2];
-    end else if (dmrs_word) begin
+    end else if (dmrs_step) begin
       x1_even <= gold_x1_step4(x1_even);
       if (upper_word)
         x1_upper <= gold_x1_step4(x1_upper);
@@ -279,7 +293,7 @@ module ssba_refgen
         x2_even[h] <= gold_x2_jump(c_init, 0);
         x2_upper[h] <= gold_x2_jump(c_init, 1);
         x2_odd[h] <= gold_x2_jump(c_init, 2);
-      end else if (dmrs_word) begin
+      end else if (dmrs_step) begin
         x2_even[h] <= gold_x2_step4(x2_even[h]);
         if (upper_word)
           x2_upper[h] <= gold_x2_step4(x2_upper[h]);
@@ -300,32 +314,32 @@ module ssba_refgen
     end
   end
 
+  logic [7:0][3:0] half_bits;
+  logic [1:0]      sss_bits;
+
+  assign half_bits = odd_half ? odd_bits : even_bits;
+  assign sss_bits = sss_x0[1:0] ^ sss_x1[1:0];
+
   always_ff @(posedge clk) begin
     if (dmrs_word) begin
-      for (int lane = 0; lane < 4; lane++)
-        ref_kind[lane] <= REF_QPSK;
-      ref_bit_i <= {odd_bits[index][2], odd_bits[index][0], even_bits[index][2], even_bits[index][0]};
-      ref_bit_q <= {odd_bits[index][3], odd_bits[index][1], even_bits[index][3], even_bits[index][1]};
+      ref_kind <= {REF_QPSK, REF_QPSK};
+      ref_bit_i <= {half_bits[index][2], half_bits[index][0]};
+      ref_bit_q <= {half_bits[index][3], half_bits[index][1]};
     end else if (pss_word) begin
       ref_kind[0] <= REF_BPSK;
-      ref_kind[1] <= pss_end ? REF_PAD : REF_BPSK;
-      ref_kind[2] <= REF_BPSK;
-      ref_kind[3] <= pss_end ? REF_PAD : REF_BPSK;
-      ref_bit_i <= {sss_x0[1] ^ sss_x1[1], sss_x0[0] ^ sss_x1[0], pss[1], pss[0]};
+      ref_kind[1] <= pss_pad ? REF_PAD : REF_BPSK;
+      ref_bit_i <= odd_half ? sss_bits : pss[1:0];
       ref_bit_q <= '0;
     end else begin
-      for (int lane = 0; lane < 4; lane++)
-        ref_kind[lane] <= REF_PAD;
+      ref_kind <= {REF_PAD, REF_PAD};
     end
   end
 
   always_ff @(posedge clk) begin
     if (dmrs_word) begin
       for (int h = 0; h < 8; h++) begin
-        hyp_bits[h][0] <= even_bits[h][1:0];
-        hyp_bits[h][1] <= even_bits[h][3:2];
-        hyp_bits[h][2] <= odd_bits[h][1:0];
-        hyp_bits[h][3] <= odd_bits[h][3:2];
+        hyp_bits[h][0] <= half_bits[h][1:0];
+        hyp_bits[h][1] <= half_bits[h][3:2];
       end
     end
   end

@@ -1,6 +1,6 @@
 // Pass sequencer with the read address generator, the gain and the CORDIC.
 module ssba_seq #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -24,6 +24,7 @@ module ssba_seq #(
   // READ PORT AT A0
   output logic                     read_enable,
   output logic [1:0]               read_slot,
+  output logic                     read_odd,
   output logic [6:0]               read_address,
 
   // WORD TAGS AT A0
@@ -32,6 +33,7 @@ module ssba_seq #(
   output logic [1:0]               tag_kind,
   output logic                     tag_last,
   output logic [6:0]               tag_word,
+  output logic                     tag_odd,
   output logic [LANES-1:0][7:0]    tag_k,
   output logic [LANES-1:0][1:0]    tag_l,
   output logic                     tag_spacing4,
@@ -165,6 +167,7 @@ module ssba_seq #(
   // WORD ISSUE
   logic       next_valid;
   logic [6:0] next_word;
+  logic       next_odd;
   logic [1:0] next_kind;
   logic       next_pass;
   logic [6:0] next_last_word;
@@ -175,13 +178,15 @@ module ssba_seq #(
 
   always_comb begin
     next_valid = 1'b0;
-    next_word = tag_word + 7'd1;
+    next_word = tag_odd ? tag_word + 7'd1 : tag_word;
+    next_odd = !tag_odd;
     next_kind = tag_kind;
     next_pass = tag_pass;
     next_last_word = pass_last_word;
     if (issue) begin
       next_valid = 1'b1;
       next_word = step_first_word;
+      next_odd = 1'b0;
       next_kind = step_kind;
       next_pass = copy;
       next_last_word = step_last_word;
@@ -283,7 +288,7 @@ module ssba_seq #(
       slot_release <= 1'b0;
     end else begin
       tag_valid <= next_valid;
-      tag_last <= next_valid && next_word == next_last_word;
+      tag_last <= next_valid && next_odd && next_word == next_last_word;
       read_enable <= next_valid;
       slot_release <= tag_valid && tag_last && final_pass;
     end
@@ -292,22 +297,20 @@ module ssba_seq #(
   always_ff @(posedge clk) begin
     if (next_valid) begin
       read_slot <= slot;
+      read_odd <= next_odd;
       read_address <= next_word;
       tag_word <= next_word;
+      tag_odd <= next_odd;
       tag_kind <= next_kind;
       tag_pass <= next_pass;
       pass_last_word <= next_last_word;
       tag_spacing4 <= next_word >= 7'd64;
       tag_seg_start <= next_word == 7'd0 || next_word == 7'd64 || next_word == 7'd94;
-      tag_cross_ok <= next_word <= 7'd93;
-      tag_k[0] <= k_low;
-      tag_k[1] <= k_high;
-      tag_k[2] <= next_word >= 7'd94 ? k_low + 8'd192 : k_low;
-      tag_k[3] <= next_word >= 7'd94 ? k_high + 8'd192 : k_high;
-      tag_l[0] <= even_symbol;
-      tag_l[1] <= even_symbol;
-      tag_l[2] <= odd_symbol;
-      tag_l[3] <= odd_symbol;
+      tag_cross_ok <= next_odd && next_word <= 7'd93;
+      tag_k[0] <= next_odd && next_word >= 7'd94 ? k_low + 8'd192 : k_low;
+      tag_k[1] <= next_odd && next_word >= 7'd94 ? k_high + 8'd192 : k_high;
+      tag_l[0] <= next_odd ? odd_symbol : even_symbol;
+      tag_l[1] <= next_odd ? odd_symbol : even_symbol;
     end
   end
 
@@ -315,8 +318,8 @@ module ssba_seq #(
   logic       unit_clk;
   logic       unit_enable;
   logic       capture;
-  logic       pairs_valid;
-  logic [1:0] pairs_kind;
+  logic       sums_valid;
+  logic [1:0] sums_kind;
   logic       fit_sums;
   logic       fit_sums_q;   // second gain component enters
   logic       gain_enter;
@@ -329,7 +332,7 @@ module ssba_seq #(
   logic       steps_ready;
 
   assign capture = sum_valid && (sum_kind == KIND_FIT || sum_kind == KIND_RESIDUAL);
-  assign unit_enable = rst | capture | pairs_valid | gain_enter | (|gain_stage) | power_busy | cordic_start | cordic_wait | angles_ready | blend_ready;
+  assign unit_enable = rst | capture | sums_valid | gain_enter | (|gain_stage) | power_busy | cordic_start | cordic_wait | angles_ready | blend_ready;
 
   ssba_clock_gate u_clock_gate (
     .clk         (clk),
@@ -339,47 +342,36 @@ module ssba_seq #(
   );
 
   // LANE SUMS
-  // Lanes 0 and 1 and lanes 2 and 3 are added in the capture cycle, and the
-  // two pairs where each sum is used. The cross sums 6 and 7 come from lanes
-  // 0 and 1 alone. The pairs are read in place by the CORDIC and the record,
-  // because the next sums arrive only after a whole pass.
-  logic [7:0][47:0]   pair_low;   // lanes 0 and 1
-  logic [5:0][47:0]   pair_high;  // lanes 2 and 3
-  logic signed [47:0] correlation_sum_i;
-  logic signed [47:0] correlation_sum_q;
+  // The two lanes are added in the capture cycle. The gain, the CORDIC and
+  // the record read the sums in place, because the next sums arrive only
+  // after a whole pass.
+  logic [7:0][47:0] sums;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pairs_valid <= 1'b0;
+      sums_valid <= 1'b0;
       fit_sums <= 1'b0;
       residual_sums <= 1'b0;
     end else begin
-      pairs_valid <= capture;
-      fit_sums <= pairs_valid && pairs_kind == KIND_FIT;
-      residual_sums <= pairs_valid && pairs_kind == KIND_RESIDUAL;
+      sums_valid <= capture;
+      fit_sums <= sums_valid && sums_kind == KIND_FIT;
+      residual_sums <= sums_valid && sums_kind == KIND_RESIDUAL;
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture)
-      pairs_kind <= sum_kind;
+      sums_kind <= sum_kind;
   end
 
   always_ff @(posedge unit_clk) begin
-    if (capture) begin
+    if (capture)
       for (int n = 0; n < 8; n++)
-        pair_low[n] <= sum_acc[0][48*n +: 48] + sum_acc[1][48*n +: 48];
-      for (int n = 0; n < 6; n++)
-        pair_high[n] <= sum_acc[2][48*n +: 48] + sum_acc[3][48*n +: 48];
-    end
-    if (pairs_valid) begin
-      correlation_sum_i <= pair_low[0] + pair_high[0];
-      correlation_sum_q <= pair_low[1] + pair_high[1];
-    end
+        sums[n] <= sum_acc[0][48*n +: 48] + sum_acc[1][48*n +: 48];
   end
 
-  assign record_evm_numerator = pair_low[0] + pair_high[0];
-  assign record_evm_denominator = pair_low[1] + pair_high[1];
+  assign record_evm_numerator = sums[0];
+  assign record_evm_denominator = sums[1];
 
   // GAIN
   // R has three set bits after a fit over words 0 to 63 and seven after one
@@ -410,7 +402,7 @@ module ssba_seq #(
 
   always_ff @(posedge unit_clk) begin
     if (gain_enter)
-      correlation <= saturate27(fit_sums_q ? correlation_sum_q : correlation_sum_i);
+      correlation <= saturate27(fit_sums_q ? sums[1] : sums[0]);
     if (gain_stage[0])
       part <= reciprocal_parts(correlation, wide);
     if (gain_stage[1]) begin
@@ -479,16 +471,16 @@ module ssba_seq #(
   always_comb begin
     case (cordic_sum)
       2'd0: begin
-        cordic_x = pair_low[2] + pair_high[2];
-        cordic_y = pair_low[3] + pair_high[3];
+        cordic_x = sums[2];
+        cordic_y = sums[3];
       end
       2'd1: begin
-        cordic_x = pair_low[4] + pair_high[4];
-        cordic_y = pair_low[5] + pair_high[5];
+        cordic_x = sums[4];
+        cordic_y = sums[5];
       end
       default: begin
-        cordic_x = pair_low[6];
-        cordic_y = pair_low[7];
+        cordic_x = sums[6];
+        cordic_y = sums[7];
       end
     endcase
   end

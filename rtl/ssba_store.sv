@@ -1,4 +1,4 @@
-// Eight SRAM banks with one write port and the even and odd read ports.
+// Eight SRAM banks with one write port and one read port.
 module ssba_store (
   input  logic        clk,
 
@@ -11,11 +11,11 @@ module ssba_store (
   // READ PORT AT A0
   input  logic        read_enable,
   input  logic [1:0]  read_slot,
+  input  logic        read_odd,     // odd bank of the slot
   input  logic [6:0]  read_address,
 
-  // READ PORTS, REGISTERED IN THE LANES AT A2
-  output logic [63:0] read_even,
-  output logic [63:0] read_odd
+  // READ DATA, REGISTERED IN THE LANES AT A2
+  output logic [63:0] read_data
 );
 
   // BANKS
@@ -29,7 +29,7 @@ module ssba_store (
     // A write and a read never meet on one bank, because a slot is either
     // filled or measured. The write takes the bank if they ever do.
     assign bank_write = write_enable && write_bank == 3'(bank);
-    assign bank_read = read_enable && read_slot == 2'(bank / 2);
+    assign bank_read = read_enable && {read_slot, read_odd} == 3'(bank);
     assign bank_address = bank_write ? write_address : read_address;
 
     ssba_sram u_sram (
@@ -46,13 +46,12 @@ module ssba_store (
   // The read registers sit in the lanes, next to the multipliers that they
   // feed, because the path from here to a lane's first multiplier did not fit
   // one cycle after placement.
-  logic [1:0] read_pending_slot;
+  logic [2:0] read_pending_bank;
 
   always_ff @(posedge clk) begin
-    read_pending_slot <= read_slot;
+    read_pending_bank <= {read_slot, read_odd};
   end
 
-  assign read_even = bank_data[{read_pending_slot, 1'b0}];
-  assign read_odd = bank_data[{read_pending_slot, 1'b1}];
+  assign read_data = bank_data[read_pending_bank];
 
 endmodule
