@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Each finding below has the
 failing case that was shown, the fix now in the specification, and the test
 or run that covers it. A second round of cases (S1 and S2) was read against
-the plan and the requirements after the first.
+the plan and the requirements after the first. The change to two lanes after
+trial synthesis brought findings T1 to T3 of the plan's review, and U1 was
+found by the bench on the two-lane RTL.
 
 Bench runs are named by their plusargs (``test=...``) and model checks by
 their test function in ``model/test_model.py``.
@@ -187,3 +189,45 @@ their test function in ``model/test_model.py``.
      - Words 94 to 99 are left out of the cross-symbol sum and kept in the
        others.
      - model ``test_s2_cross_sum_ignores_symbol2``; bench runs bit-exact
+   * - T1
+     - An estimate of 62,000 cells at two lanes removed lanes 0 and 1, the
+       ones with the cross-symbol products (17,400 cells each). At two
+       lanes both lanes need the cross path, so lanes 2 and 3 (13,700 and
+       13,500) go. Lane regions sized from the small lane would be 27%
+       short.
+     - minor
+     - Both lanes carry the cross products; the planned size follows the
+       two-lane synthesis (62,823 cells); lane area is taken from the
+       larger lane.
+     - two-lane table in ``runs/trial_synthesis.rst``; placement check,
+       every 10 um window at 65% or less
+   * - T2
+     - A generator that interleaves its even and odd streams in read order
+       reloads the PSS and SSS registers on the even read of word 63, a
+       cycle before odd word 63, so SSS n = 126 takes the bits of n = 0; the
+       same at DMRS word 99. Correlation, gain and records then miss the
+       model.
+     - minor
+     - The generator keeps its four-RE step (an even and odd word pair),
+       serves the even half on the even read and the odd half on the odd
+       read, and steps or reloads only after the odd read.
+     - bench ``test=workload`` and ``test=offsets`` bit-exact, with cases
+       whose SSS and DMRS values differ across words 63 and 99
+   * - T3
+     - Keeping ``LANES`` = 4 beside 2 makes the store, generator, sequencer
+       and lanes carry two read orders, and no bench, coverage or mutant run
+       sees the four-lane branches.
+     - minor
+     - The RTL supports two lanes only; the four-lane read order is noted
+       in the specification for a derivative.
+     - elaboration check in ``rtl/ssba.sv`` (stops at ``LANES`` other than
+       2)
+   * - U1
+     - The search counted each Q-term carry as ``3'(~bit)``, which widens
+       the bit before inverting it and adds 6 or 7. At four lanes the excess
+       of 24 vanished modulo 8; at two lanes every Q correlation gained 4 a
+       cycle (288 over a search pass), and exact ties between hypotheses
+       broke the wrong way (``test=search``, records 11 and 13).
+     - serious
+     - The carry is a zero-extended bit.
+     - bench ``test=search`` bit-exact

@@ -34,13 +34,13 @@ Data flows west to east:
    the 398 REs of an SSB, packs them two to a word and writes them into the
    slot's two banks.
 2. ``ssba_store`` holds eight ``ssba_sram`` wrappers (one ``fakeram_256x64``
-   each), the write port and two read ports.
+   each), the write port and one read port.
 3. ``ssba_seq`` runs the passes over a filled slot, issues the read addresses
    with their per-word tags, computes the gain, and drives the shared
    ``ssba_cordic`` for the timing and frequency corrections.
-4. ``ssba_refgen`` rebuilds the PSS, SSS and DMRS reference, four REs a
-   cycle, and all eight DMRS hypotheses in the search pass.
-5. Four ``ssba_lane`` instances derotate one RE each per cycle with a phasor
+4. ``ssba_refgen`` rebuilds the PSS, SSS and DMRS reference, four REs every
+   second cycle, and all eight DMRS hypotheses in the search pass.
+5. Two ``ssba_lane`` instances derotate one RE each per cycle with a phasor
    from ``ssba_phasor``, remove the reference and accumulate.
 6. ``ssba_search`` scores the eight DMRS hypotheses at once.
 7. ``ssba_report`` takes the finished sums into its record buffer and sends
@@ -52,18 +52,26 @@ reset fan-out.
 Sizing parameter
 ----------------
 
-``LANES`` is the number of lanes. Two SRAM reads a cycle give four REs, so
-``LANES`` = 4 consumes every word read. Six lanes would need a third read a
-cycle, which two banks a slot cannot give, so the store limits the range that
-the requirements accept (two to six) to two to four. Two lanes would halve the
-lanes' area but take about 1,700 cycles an SSB, beyond the goal of 1,000, so
-``LANES`` = 4. The sequencer's tags and sum wiring are written for four lanes,
-and the RTL is built and verified at ``LANES`` = 4 only.
+``LANES`` is the number of lanes, and it is 2. Each cycle the store reads one
+64-bit word, two REs, one for each lane. Four lanes would take two reads a
+cycle (the even and the odd bank of a slot) and six a third read, which two
+banks a slot cannot give, so the store limits the range that the
+requirements accept (two to six) to two to four.
 
-Trial synthesis counted about 97,000 cells at four lanes (each lane 13,500 to
-17,400 cells, the search unit 12,300, the sequencer with the CORDIC 13,400),
-so the planned size is corrected from 50,000 to about 100,000 cells. The cell
-table per unit is in ``runs/trial_synthesis.rst``.
+Trial synthesis at four lanes counted 96,434 cells against the planned
+50,000 (each lane 13,500 to 17,400 cells). At two lanes it counts 62,823
+cells, the nearest to the plan, so the planned size is corrected to about
+63,000 cells. Both remaining lanes carry the cross-symbol products and their
+partner registers (about 17,700 cells each). The throughput goal scales
+inversely with the lane count and is at most 2,000 cycles per SSB at two
+lanes. The cell tables per unit at both lane counts are in
+``runs/trial_synthesis.rst``.
+
+The RTL supports ``LANES`` = 2 only, and elaboration stops at any other
+value. A four-lane derivative would start from the earlier read order: both
+banks of a slot read in one cycle, lanes 0 and 1 on the even word and lanes 2
+and 3 on the odd word, each slope partner one cycle back, and the cross
+partner in lane 0 or 1 taken from lane 2 or 3 in the same cycle.
 
 Resource elements and memories
 ------------------------------
@@ -170,7 +178,11 @@ sequence is loaded through fixed GF(2) matrices that advance c_init by 1600,
 constant states. The even stream then runs from c(0) for symbol 1 and the
 lower half of symbol 2; the odd stream runs from c(168) for symbol 3 and is
 reloaded at c(144) for the upper half of symbol 2. Each advances four steps a
-word. The matrices, windows and states are constants in
+word pair. The registers hold the four REs of an even and odd word pair: the
+even read takes the pair's even half and the odd read the odd half, and the
+registers step, or reload at the end of the PSS and SSS words (word 63) and
+of the DMRS words (word 99), only after the odd read. A reload after the even
+read of word 63 would give SSS n = 126 the bits of n = 0. The matrices, windows and states are constants in
 ``rtl/ssba_tables_pkg.sv``, which ``model/gen_tables.py`` writes.
 
 Number formats
@@ -225,13 +237,15 @@ rotates every RE by the same 0.044 degrees, which the complex gain absorbs.
 Passes
 ------
 
-A pass reads words w = w0 to w1 of both banks of one slot, one pair a cycle
-with no gap, and sends every word down the lanes with a pass tag (one bit,
-toggled every pass), its kind and its word index. Each RE's k and l are
-derived from w and v:
+A pass reads words w = w0 to w1 of both banks of one slot, one word a cycle
+with no gap, alternating between the banks: even word w0, odd word w0, even
+word w0 + 1, and so on. Each bank is therefore read every second cycle. Lane 0
+takes a word's low RE and lane 1 its high RE. Every word goes down the lanes
+with a pass tag (one bit, toggled every pass), its kind, its word index and
+its bank. Each RE's k and l are derived from w and v:
 
 =======  =============================  ======================  =========
-w        even word (lanes 0, 1)          odd word (lanes 2, 3)   spacing d
+w        even word                       odd word                spacing d
 =======  =============================  ======================  =========
 0..63    k = 56 + 2w, +1; l = 0         k as even; l = 2        1
 64..93   k = v + 8(w-64), +4; l = 1     k as even; l = 3        4
@@ -254,7 +268,13 @@ The segment starts are w = 0, 64 and 94. The pass kinds are:
   DMRS words 64 to 99. r_h / 16384 is (plus or minus 1) + j(plus or minus 1),
   so the products are exact sums of z's components.
 
-Every sum is over the REs of all four lanes and wraps at 48 bits.
+Every sum is over the REs of both lanes and wraps at 48 bits, so its value
+does not depend on which lane adds which RE, and every record is the same as
+the four-lane design gave, bit for bit. Each lane keeps its partners in
+registers at fixed delays: a cross pair (even word w, odd word w) lies one
+cycle apart in the same lane, and the across-word slope partner of the low
+RE (high RE of word w - 1 of the same bank) is lane 1's value two cycles
+earlier. The cross product is taken on the odd read.
 
 Measurement schedule
 --------------------
@@ -341,24 +361,27 @@ one hypothesis a cycle with one pair of multipliers.
 Throughput
 ----------
 
-Per SSB at four lanes, with about 19 cycles of drain, sum and gain between a
-fit and a residual pass:
+Per SSB at two lanes, with about 19 cycles of drain, sum and gain between a
+fit and a residual pass (reads per pass in parentheses):
 
-===================================================  ===========
-step                                                 cycles
-===================================================  ===========
-set-up of the reference generator                    6
-iteration 1: fit (64), drain and gain, residual (64) 147
-search (36), drain and scoring                       56
-iterations 2 to N: fit (100), drain, residual (100)  219 each
-final drain and record hand-over                     17
-total at N = 4                                       about 883
-===================================================  ===========
+=====================================================  ===========
+step                                                   cycles
+=====================================================  ===========
+set-up of the reference generator                      6
+iteration 1: fit (128), drain and gain, residual (128) 275
+search (72), drain and scoring                         92
+iterations 2 to N: fit (200), drain, residual (200)    419 each
+final drain and record hand-over                       17
+total at N = 4                                         1,647
+=====================================================  ===========
+
+The CORDIC's 75 cycles for iteration 1 hide inside the 128-cycle residual
+pass.
 
 The next SSB's passes start once the report unit has taken the previous
 record, so the steady-state period at N = 4 is the above while ingest keeps
-up (305 cycles). The goal is at most 1,000 cycles per SSB at four lanes (2,000
-at two lanes), measured by the bench's workload run as ``FIGURE ssb_cycles
+up (305 cycles). The goal is at most 2,000 cycles per SSB at two lanes,
+measured by the bench's workload run as ``FIGURE ssb_cycles
 N``: the mean cycles between consecutive record starts over the steady part
 of a sustained run at N = 4.
 
@@ -373,13 +396,14 @@ stage  action
 =====  ================================================================
 A0     address register with the word's tags (``ssba_seq``)
 A1     SRAM captures the address; lane phase register phi = tau k + nu l
-A2     read register behind the 4:1 bank mux (in each lane, beside its
+A2     read register behind the 8:1 bank mux (in each lane, beside its
        multipliers); phasor register
 A3     four 16x16 partial products of y conj(P)
 A4     z, rounded to 18 bits
 A5     four partial products of z conj(r) (fit) or g r (residual)
 A6     m or q, rounded to 18 bits
-A7     operands: m and its neighbours (fit), e = z - q and q (residual)
+A7     operands: m and its slope and cross partners (fit), e = z - q and
+       q (residual)
 A8     four 18x18 (19x19) second-level partial products
 A9     accumulate
 =====  ================================================================
