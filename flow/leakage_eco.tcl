@@ -118,17 +118,31 @@ proc swap_rounds {stage candidates thresholds} {
       if {[llength $path_ends] == 0} break
       set back 0
       foreach path_end $path_ends {
-        # The cells on the path, and those that load its nets: a swapped
-        # load changes its pin's capacitance and so the driver's delay.
+        # The cells on the path, those that load its nets, and those that
+        # drive its cells' other inputs. A swapped load changes its pin's
+        # capacitance and so the driver's delay, and a swapped side driver
+        # gives a slower slew, which the timer carries to the cell's output.
         set suspects {}
         foreach point [[$path_end path] pins] {
           set iterm [sta::sta_to_db_pin $point]
           if {$iterm eq "NULL" || $iterm eq ""} continue
-          lappend suspects [$iterm getInst]
+          set inst [$iterm getInst]
+          lappend suspects $inst
           set net [$iterm getNet]
           if {[$iterm isOutputSignal] && $net ne "NULL"} {
             foreach load [$net getITerms] {
               lappend suspects [$load getInst]
+            }
+          }
+          if {[$iterm isInputSignal]} {
+            foreach side [$inst getITerms] {
+              set side_net [$side getNet]
+              if {![$side isInputSignal] || $side_net eq "NULL"} continue
+              foreach driver [$side_net getITerms] {
+                if {[$driver isOutputSignal]} {
+                  lappend suspects [$driver getInst]
+                }
+              }
             }
           }
         }
