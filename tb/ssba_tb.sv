@@ -13,10 +13,10 @@ module ssba_tb;
   localparam int MODE_DISCARD_ORPHAN = 3; // data packet without a configuration
 
   localparam int SSB_BEATS = 240;
-  localparam int STALL_LIMIT = 6000;
-  localparam int DRAIN_CYCLES = 1200;
+  localparam int STALL_LIMIT = 6000;      // above three SSBs' passes at two lanes
+  localparam int DRAIN_CYCLES = 2400;     // longer than one SSB's passes
   localparam int ERROR_LIMIT = 10;
-  localparam int FIGURE_LIMIT = 1000;
+  localparam int FIGURE_LIMIT = 2000;     // cycles per SSB at N = 4, two lanes
   localparam int STEADY_SKIP = 2;
 
   int item_kind[$];
