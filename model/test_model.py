@@ -1,3 +1,4 @@
+import functools
 import math
 
 import numpy as np
@@ -368,3 +369,147 @@ def test_wrong_expectation_is_caught():
         model.compare_records(wrong, records)
     with pytest.raises(AssertionError, match="records"):
         model.compare_records(records + records, records)
+
+
+# T2: EARLY RELOAD OF THE REFERENCE GENERATOR
+# Two lanes read even word w and odd word w in consecutive cycles. A generator
+# that reloads its registers on the even read of word 63 or word 99 gives the
+# odd word values from the start states: SSS n = 0 in place of n = 126, and
+# DMRS bits from x1 and x2 registers of which either or both are reloaded.
+
+RELOAD_CASES = ("workload", "offsets")
+UPPER_WORDS_TO_99 = 5
+
+
+def case_ssbs(name):
+    """Beats of a committed case and, for each good SSB, its cell ID, index and iteration count."""
+    beats = []
+    for line in (gen_cases.CASES / f"{name}.stim").read_text().splitlines():
+        if line.startswith("B "):
+            _, tuser, tlast, tdata = line.split()
+            beats.append((int(tuser), int(tlast), int(tdata, 16)))
+    records = [model.unpack_record([int(beat, 16) for beat in line.split()[1:]])
+               for line in (gen_cases.CASES / f"{name}.exp").read_text().splitlines()
+               if line.startswith("REC ")]
+    configs = [config for config, _, _ in model.ingest(beats)]
+    assert len(configs) == len(records), name
+    ssbs = []
+    for config, record in zip(configs, records):
+        assert record["cell_id"] == config["cell_id"], name
+        ssbs.append((config["cell_id"], record["index"], record["iterations"]))
+    return beats, ssbs
+
+
+@functools.lru_cache(maxsize=None)
+def gold_tables():
+    return model.gold_x1_states(), model.gold_x2_jumps()
+
+
+def upper_dmrs_states(cell_id, hypothesis):
+    """x1 and x2 of the upper DMRS stream at its start (c(144)) and at odd word 99."""
+    x1_states, x2_jumps = gold_tables()
+    x1_start = x1_states[1]
+    x2_start = model.gold_x2_jump(model.dmrs_c_init(cell_id, hypothesis), 1, x2_jumps)
+    steps = 4 * UPPER_WORDS_TO_99
+    return {"start": (x1_start, x2_start),
+            "word 99": (model.lfsr_advance(x1_start, model.GOLD_X1_TAPS, 31, steps),
+                        model.lfsr_advance(x2_start, model.GOLD_X2_TAPS, 31, steps))}
+
+
+def dmrs_word_bits(x1, x2):
+    bits = [a ^ b for a, b in zip(model.lfsr_bits(x1, model.GOLD_X1_TAPS, 31, 4),
+                                  model.lfsr_bits(x2, model.GOLD_X2_TAPS, 31, 4))]
+    return (bits[0], bits[1]), (bits[2], bits[3])
+
+
+@functools.lru_cache(maxsize=None)
+def early_dmrs_values(cell_id, hypothesis):
+    """DMRS bits of odd word 99 with x1, x2 or both reloaded, keyed by what reloaded."""
+    states = upper_dmrs_states(cell_id, hypothesis)
+    x1_start, x2_start = states["start"]
+    x1_word, x2_word = states["word 99"]
+    return {"x1": dmrs_word_bits(x1_start, x2_word),
+            "x2": dmrs_word_bits(x1_word, x2_start),
+            "x1 and x2": dmrs_word_bits(x1_start, x2_start)}
+
+
+def sss_differs_at_63(cell_id):
+    sss = model.sss_bits(cell_id)
+    return sss[126] != sss[0]
+
+
+def dmrs_differs_at_99(cell_id, hypothesis):
+    right = tuple(model.dmrs_bits(cell_id, hypothesis)[82:84])
+    return all(value != right for value in early_dmrs_values(cell_id, hypothesis).values())
+
+
+def early_reload_coverage(ssbs):
+    """SSBs whose reference an early reload changes, for each kind of reload."""
+    return {
+        "word 63": sum(sss_differs_at_63(cell_id) for cell_id, _, _ in ssbs),
+        "word 99 under the index": sum(iterations >= 2 and dmrs_differs_at_99(cell_id, index)
+                                       for cell_id, index, iterations in ssbs),
+        "word 99 under every hypothesis": sum(all(dmrs_differs_at_99(cell_id, h) for h in range(8))
+                                              for cell_id, _, _ in ssbs),
+    }
+
+
+def check_early_reload_coverage(name, ssbs):
+    coverage = early_reload_coverage(ssbs)
+    missing = [kind for kind, count in coverage.items() if count == 0]
+    assert not missing, f"{name}: no SSB differs after an early reload at {'; '.join(missing)}"
+    return coverage
+
+
+@pytest.mark.parametrize("name", RELOAD_CASES)
+def test_t2_cases_differ_after_early_reload(name):
+    _, ssbs = case_ssbs(name)
+    coverage = check_early_reload_coverage(name, ssbs)
+    print(f"\n{name}: {len(ssbs)} SSBs, " + ", ".join(f"{count} differ at {kind}"
+                                                   for kind, count in coverage.items()))
+
+
+def test_t2_coverage_check_fails_on_agreeing_cells():
+    # SSS n = 126 equals n = 0 in both cells. Under hypothesis 6 of cell 1 the
+    # reloaded x1 and x2 give the right bits, and under hypothesis 5 of cell 10
+    # a reloaded x2 alone does.
+    agreeing = [(1, 6, 4), (10, 5, 4)]
+    assert not any(sss_differs_at_63(cell_id) for cell_id, _, _ in agreeing)
+    with pytest.raises(AssertionError, match="word 63; word 99 under the index; word 99 under every"):
+        check_early_reload_coverage("agreeing cells", agreeing)
+
+
+def early_reference(kind):
+    """The model's reference with the odd word of word 63 or 99 from an early reload."""
+    right = model.reference
+
+    def reference(cell_id, hypothesis, layout):
+        ref_i, ref_q = right(cell_id, hypothesis, layout)
+        ref_i, ref_q = ref_i.copy(), ref_q.copy()
+        if kind == "sss":
+            bit = model.sss_bits(cell_id)[0]
+            ref_i[63, 2] = -model.BPSK_LEVEL if bit else model.BPSK_LEVEL
+        else:
+            for position, (bit_i, bit_q) in zip((2, 3), early_dmrs_values(cell_id, hypothesis)[kind]):
+                ref_i[99, position] = -model.QPSK_LEVEL if bit_i else model.QPSK_LEVEL
+                ref_q[99, position] = -model.QPSK_LEVEL if bit_q else model.QPSK_LEVEL
+        return ref_i, ref_q
+
+    return reference
+
+
+@pytest.mark.parametrize("kind", ["sss", "x1", "x2", "x1 and x2"])
+@pytest.mark.parametrize("name", RELOAD_CASES)
+def test_t2_early_reload_changes_records(name, kind, monkeypatch):
+    beats, ssbs = case_ssbs(name)
+    expected = model.process_stream(beats)
+    monkeypatch.setattr(model, "reference", early_reference(kind))
+    changed = {number for number, (want, got) in enumerate(zip(expected, model.process_stream(beats)))
+               if list(want) != list(got)}
+    if kind == "sss":
+        flagged = {number for number, (cell_id, _, _) in enumerate(ssbs) if sss_differs_at_63(cell_id)}
+    else:
+        flagged = {number for number, (cell_id, index, iterations) in enumerate(ssbs)
+                   if iterations >= 2
+                   and early_dmrs_values(cell_id, index)[kind] != tuple(model.dmrs_bits(cell_id, index)[82:84])}
+    assert flagged and flagged <= changed
