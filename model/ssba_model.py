@@ -3,7 +3,7 @@ import math
 import numpy as np
 
 WORDS = 100
-LANES = 4
+POSITIONS = 4  # REs of an even and odd word pair
 SEGMENT_STARTS = (0, 64, 94)
 CROSS_LAST_WORD = 93
 PHASE_BITS = 24
@@ -211,10 +211,10 @@ def word_spacing(word):
     return 1 if word < 64 else 4
 
 
-def re_position(word, lane, v):
+def re_position(word, position, v):
     """Subcarrier k, symbol l, reference kind and sequence index of one RE."""
-    half = lane & 1
-    odd_bank = lane >= 2
+    half = position & 1
+    odd_bank = position >= 2
     segment = word_segment(word)
     if segment == 0:
         n = 2 * word + half
@@ -229,17 +229,17 @@ def re_position(word, lane, v):
 
 
 def bank_layout(cell_id):
-    """Arrays [word, lane] of k, l, reference kind and sequence index."""
+    """Arrays [word, position] of k, l, reference kind and sequence index."""
     v = cell_id % 4
-    shape = (WORDS, LANES)
+    shape = (WORDS, POSITIONS)
     k = np.zeros(shape, np.int64)
     l = np.zeros(shape, np.int64)
     kind = np.zeros(shape, np.int64)
     index = np.zeros(shape, np.int64)
     for word in range(WORDS):
-        for lane in range(LANES):
-            k[word, lane], l[word, lane], kind[word, lane], index[word, lane] = \
-                re_position(word, lane, v)
+        for position in range(POSITIONS):
+            at = (word, position)
+            k[at], l[at], kind[at], index[at] = re_position(word, position, v)
     return {"k": k, "l": l, "kind": kind, "index": index}
 
 
@@ -268,7 +268,7 @@ def beats_to_grid(data_beats):
 
 
 def fill_banks(grid_i, grid_q, layout):
-    """Stored I and Q per [word, lane]; the pad RE is written as zero."""
+    """Stored I and Q per [word, position]; the pad RE is written as zero."""
     pad = layout["kind"] == KIND_PAD
     k = np.where(pad, 0, layout["k"])
     y_i = np.where(pad, 0, grid_i[layout["l"], k])
@@ -287,23 +287,23 @@ def bank_words(y_i, y_q):
 # REFERENCE VALUES
 
 def reference(cell_id, hypothesis, layout):
-    """Reference I and Q per [word, lane] under one DMRS hypothesis."""
+    """Reference I and Q per [word, position] under one DMRS hypothesis."""
     pss = pss_bits(cell_id)
     sss = sss_bits(cell_id)
     dmrs = dmrs_bits(cell_id, hypothesis)
-    ref_i = np.zeros((WORDS, LANES), np.int64)
-    ref_q = np.zeros((WORDS, LANES), np.int64)
+    ref_i = np.zeros((WORDS, POSITIONS), np.int64)
+    ref_q = np.zeros((WORDS, POSITIONS), np.int64)
     for word in range(WORDS):
-        for lane in range(LANES):
-            kind = layout["kind"][word, lane]
-            index = layout["index"][word, lane]
+        for position in range(POSITIONS):
+            kind = layout["kind"][word, position]
+            index = layout["index"][word, position]
             if kind == KIND_BPSK:
-                bit = pss[index] if lane < 2 else sss[index]
-                ref_i[word, lane] = -BPSK_LEVEL if bit else BPSK_LEVEL
+                bit = pss[index] if position < 2 else sss[index]
+                ref_i[word, position] = -BPSK_LEVEL if bit else BPSK_LEVEL
             elif kind == KIND_QPSK:
                 bit_i, bit_q = dmrs[index]
-                ref_i[word, lane] = -QPSK_LEVEL if bit_i else QPSK_LEVEL
-                ref_q[word, lane] = -QPSK_LEVEL if bit_q else QPSK_LEVEL
+                ref_i[word, position] = -QPSK_LEVEL if bit_i else QPSK_LEVEL
+                ref_q[word, position] = -QPSK_LEVEL if bit_q else QPSK_LEVEL
     return ref_i, ref_q
 
 
@@ -383,9 +383,8 @@ def slope_pairs(m_i, m_q, words, across_words=True):
 def cross_pairs(m_i, m_q, words, cross_last_word=CROSS_LAST_WORD):
     keep = words <= cross_last_word
     parts = []
-    for even_lane, odd_lane in ((0, 2), (1, 3)):
-        product = conj_product(m_i[:, odd_lane], m_q[:, odd_lane],
-                               m_i[:, even_lane], m_q[:, even_lane])
+    for even, odd in ((0, 2), (1, 3)):
+        product = conj_product(m_i[:, odd], m_q[:, odd], m_i[:, even], m_q[:, even])
         parts.append(tuple(np.where(keep, part, 0) for part in product))
     return complex_sum(parts)
 

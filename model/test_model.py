@@ -173,11 +173,11 @@ def test_r19_cross_pairs_share_subcarrier():
     for cell_id in (0, 1, 2, 3, 101, 1007):
         layout = model.bank_layout(cell_id)
         k, l = layout["k"], layout["l"]
-        for even_lane, odd_lane in ((0, 2), (1, 3)):
-            assert (k[:94, even_lane] == k[:94, odd_lane]).all()
-            assert (l[:94, odd_lane] - l[:94, even_lane] == 2).all()
-            assert (k[94:, odd_lane] - k[94:, even_lane] == 192).all()
-            assert (l[94:, odd_lane] == l[94:, even_lane]).all()
+        for even, odd in ((0, 2), (1, 3)):
+            assert (k[:94, even] == k[:94, odd]).all()
+            assert (l[:94, odd] - l[:94, even] == 2).all()
+            assert (k[94:, odd] - k[94:, even] == 192).all()
+            assert (l[94:, odd] == l[94:, even]).all()
 
 
 def test_r19_words_94_to_99_left_out_of_cross_sum():
