@@ -493,25 +493,28 @@ Floorplan
 
 The die and the core are rectangles of width to height 1.4:1, sized for a
 starting utilization of 54% (standard cells of the synthesized netlist plus
-macros, over the core). With 12,834 um2 of standard cells from synthesis (96,434 cells) and 5,618 um2
-of SRAM (eight macros of 16.72 x 42 um), the core is 218.7 x 155.5 um
-(aspect 1.406, utilization 54.25%) and the die 223.02 x 159.84 um with its
-margin. The floorplan script derives the outline from the netlist at every
-run.
+macros, over the core). With 8,470 um2 of standard cells from synthesis
+(62,823 cells, run synth-2) and 5,618 um2 of SRAM (eight macros of 16.72 x
+42 um), the core is 191.1 x 136.1 um (aspect 1.404, utilization 54.17%) and
+the die 195.426 x 140.400 um with its margin (die_area_um2 = 27,438). The
+floorplan script derives the outline from the netlist at every run.
 
 * The eight SRAMs stand in one row flush with the north core edge, in four
   pairs, one pair a slot, slot 0 westmost. Bank 2s is mirrored (MY, pins on
   its east edge) and bank 2s+1 unrotated (R0, pins on its west edge), so the
   pair faces a shared channel of at least 8 um that holds no standard cells.
   The pairs are spread evenly over the core's width. The logic gets the
-  band of about 113 um below the row, which the lanes' area needs: two rows
+  band of about 94 um below the row, which the lanes' area needs: two rows
   of SRAMs, north and south, would leave a band of 43 um at the planned size
   and put the lanes above 150% density.
-* Both read-port muxes sit just south of the row's middle, and each lane
+* The read-port mux sits just south of the row's middle, and each lane
   holds its own read register.
   The lanes fill the middle of the band below them, ingest and the reference
-  generator its west end, search, sequencer and report its east end. Each
-  region is sized from its unit's cells after scan and repair at 65% or less.
+  generator its west end, search, sequencer and report its east end. The
+  placer forms these regions without fences. The lane area is taken from
+  the larger lane (17,720 cells, both lanes carry the cross products), and
+  the placement check holds every 10 um window at 65% or less after scan
+  and repair.
 * ``re_*`` pins are on the west edge and ``res_*`` pins on the east edge, on
   M4 and M6. ``clk`` sits where its trunk to the tree is shortest, and the
   scan pins are on the south edge.
