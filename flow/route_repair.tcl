@@ -14,6 +14,9 @@ foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 1
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1
 }
+# Slew, capacitance and fan-out first: placement's repair ran on estimated
+# wires, and a net can pass there and fail on the global routes.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max

@@ -121,6 +121,8 @@ set insertion_limit 350                   ;# ps at SS, every flop and SRAM clock
 set clock_ndr_layers M5:M7
 set macro_clock_pin clk
 set hold_margin 10                        ;# ps, at either corner
+set slew_margin 5                         ;# percent under the Liberty and SDC limits, at the route stage
+set cap_margin 5                          ;# percent, likewise
 
 # ROUTING
 set route_layer_adjustment 0.25
