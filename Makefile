@@ -417,3 +417,107 @@ ir-estimate: $(IR_INPUT)
 	@IN=$(IR_INPUT) POWER=$(IR_POWER) GRID=$(IR_GRID) OUT=$(IR_OUT) $(LAYOUT_ENV) \
 		$(call layout,scripts/ir_estimate.tcl) > $(LOGS)/ir_estimate.log 2>&1 || { tail -n 20 $(LOGS)/ir_estimate.log; exit 1; }
 	@grep -E 'ir_estimate:|Net +:|Percentage drop' $(LOGS)/ir_estimate.log
+
+# HAND-OFF VIEWS
+# The views that the chip takes, gathered in one folder and read back once
+# by the open tools that load them there.
+.PHONY: handoff handoff-selftest
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v _slow.lib _typ.lib _fast.lib _max.spef _min.spef)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc
+
+# Every Vt of the kit at SS, TT or FF, then the SRAM view. The files are
+# named as in flow/settings.tcl, because the FF folder holds a second
+# SIMPLE RVT library.
+# $(call corner_libs,SS|TT|FF)
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib)) $(LIB_DIR)/fakeram_256x64.lib
+kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+rc_corner = $(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,typ))
+
+# PARASITICS
+# One extraction an RC corner, each in a session of its own, and each timing
+# model reads the parasitics of its own corner.
+.PRECIOUS: $(BUILD)/final/$(DESIGN)_%.spef.stamp
+
+$(BUILD)/final/$(DESIGN)_%.spef.stamp: $(BUILD)/5_3_leakage.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/extract.tcl,$* $(LAYOUT_SETTINGS))
+
+$(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN)_%.spef.stamp
+	@mkdir -p $(LOGS)
+	@echo "layout: flow/extract.tcl, RC corner $*, log in $(LOGS)/7_extract_$*.log"
+	@IN=$(BUILD)/5_3_leakage.odb OUT=$@ RC_CORNER=$* $(LAYOUT_ENV) $(call layout,flow/extract.tcl) \
+		> $(LOGS)/7_extract_$*.log 2>&1 || { tail -n 40 $(LOGS)/7_extract_$*.log; exit 1; }
+	@test -s $@
+
+$(foreach corner,$(MODEL_CORNERS),$(eval \
+$(BUILD)/final/$(DESIGN)_$(corner).lib: $(BUILD)/final/$(DESIGN)_$(call rc_corner,$(corner)).spef))
+$(foreach corner,$(MODEL_CORNERS),$(eval \
+$(BUILD)/final/$(DESIGN)_$(corner).lib: LAYOUT_ENV += SPEF=$(BUILD)/final/$(DESIGN)_$(call rc_corner,$(corner)).spef))
+
+# CONSTRAINTS FOR THE CHIP
+# constraints/ssba_chip.sdc with the register that sign-off's port budgets
+# count from on this layout written in by name.
+$(HANDOFF)/$(DESIGN).sdc.stamp: $(BUILD)/5_3_leakage.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/chip_sdc.tcl constraints/$(DESIGN)_chip.sdc $(SDC),$(LAYOUT_SETTINGS))
+
+$(HANDOFF)/$(DESIGN).sdc: $(HANDOFF)/$(DESIGN).sdc.stamp $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef
+	@mkdir -p $(LOGS)
+	@echo "layout: flow/chip_sdc.tcl, log in $(LOGS)/7_chip_sdc.log"
+	@IN=$(BUILD)/5_3_leakage.odb OUT=$@ TEMPLATE=constraints/$(DESIGN)_chip.sdc \
+		SPEF_MAX=$(BUILD)/final/$(DESIGN)_max.spef SPEF_MIN=$(BUILD)/final/$(DESIGN)_min.spef \
+		$(LAYOUT_ENV) $(call layout,flow/chip_sdc.tcl) > $(LOGS)/7_chip_sdc.log 2>&1 \
+		|| { tail -n 40 $(LOGS)/7_chip_sdc.log; exit 1; }
+	@grep '^chip_sdc: ' $(LOGS)/7_chip_sdc.log
+
+# COLLECTION
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(BUILD)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract is written beside the slow model.
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN)_slow.lib
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).lef $@
+
+# READ-BACK
+# The timer reads the netlist with each parasitics file, the constraints in
+# both modes and the three models; the layout tool reads the abstract, and
+# KLayout the GDS. Pins must match the netlist's ports, and any warning
+# fails, except the empty boxes of the kit's physical-only cells.
+# $(call check_views,FOLDER,LOG)
+check_views = python3 scripts/check_views.py $(1) --design $(DESIGN) --platform $(PLATFORM_DIR) \
+	--slow-libs "$(call corner_libs,SS)" --fast-libs "$(call corner_libs,FF)" --work $(1)_check > $(2) 2>&1
+
+handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	@echo "handoff: reading back $(HANDOFF), log in $(LOGS)/handoff.log"
+	@$(call check_views,$(HANDOFF),$(LOGS)/handoff.log) && status=0 || status=$$?; \
+	cat $(LOGS)/handoff.log; exit $$status
+
+# A copy of the views with an abstract pin renamed, a model pin turned
+# round, and constraints that name a port that does not exist. Each must be
+# caught.
+BROKEN := $(BUILD)/handoff_broken
+
+handoff-selftest: $(HANDOFF_VIEWS)
+	@rm -rf $(BROKEN) && mkdir -p $(BROKEN) $(LOGS)
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(BROKEN)/$$view; done
+	@rm $(BROKEN)/$(DESIGN).lef $(BROKEN)/$(DESIGN)_fast.lib $(BROKEN)/$(DESIGN).sdc
+	@sed 's/\bre_tlast\b/re_tlast_n/' $(HANDOFF)/$(DESIGN).lef > $(BROKEN)/$(DESIGN).lef
+	@awk '/pin\("res_tready"\)/ { turn = 1 } turn && /direction : input/ { sub("input", "output"); turn = 0 } { print }' \
+		$(HANDOFF)/$(DESIGN)_fast.lib > $(BROKEN)/$(DESIGN)_fast.lib
+	@{ cat $(HANDOFF)/$(DESIGN).sdc; echo 'set_load 5 [get_ports res_tuser]'; } > $(BROKEN)/$(DESIGN).sdc
+	@if $(call check_views,$(BROKEN),$(LOGS)/handoff_selftest.log); then \
+		echo "handoff-selftest: the broken views were NOT caught"; exit 1; \
+	fi
+	@status=0; \
+	for fault in 'ssba.lef lacks 1 ports of the netlist: re_tlast' 'ssba_fast.lib gives other directions to res_tready' \
+		'constraints func: .*res_tuser'; do \
+		if grep -E "FAULT .*$$fault" $(LOGS)/handoff_selftest.log; then echo "handoff-selftest: caught"; \
+		else echo "handoff-selftest: NOT caught: $$fault"; status=1; fi; \
+	done; \
+	exit $$status
+

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 # Views of the finished block for the chip: one Liberty timing model for the
-# corner CORNER (slow, typ or fast) and, at the slow corner, the LEF abstract.
-# Each corner runs in a session of its own, since with several corners
-# loaded a model can take another corner's delays. The constraints hold the
-# clock alone (constraints/ssba_model.sdc): no port budget, drive or OCV.
+# corner CORNER (slow, typ or fast), with the parasitics of its own RC corner
+# (SPEF), and, at the slow corner, the LEF abstract. Each corner runs in a
+# session of its own, since with several corners loaded a model can take
+# another corner's delays. The constraints hold the clock alone
+# (constraints/ssba_model.sdc): no port budget, drive or OCV.
 set corner $::env(CORNER)
 set files [dict get [dict create slow $lib_files fast $fast_lib_files typ $typ_lib_files] $corner]
 foreach lib $files {
@@ -13,7 +14,7 @@ read_db $::env(IN)
 read_sdc $::env(MODEL_SDC)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(IN)].spef
+read_spef $::env(SPEF)
 
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
