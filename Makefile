@@ -421,7 +421,7 @@ ir-estimate: $(IR_INPUT)
 # HAND-OFF VIEWS
 # The views that the chip takes, gathered in one folder and read back once
 # by the open tools that load them there.
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest model-accuracy
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v _slow.lib _typ.lib _fast.lib _max.spef _min.spef)
@@ -521,3 +521,35 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	done; \
 	exit $$status
 
+# MODEL ACCURACY
+# Each port group's worst setup, hold and clock to output in the SS and FF
+# models against the block's own timing on the same views and conditions,
+# read by OpenSTA and by the router's timer, and the clock insertion delay.
+# A report, with no limit.
+ACCURACY := $(BUILD)/accuracy
+PORT_TIMING_ENV = DESIGN=$(DESIGN) WORK=$(ACCURACY) LIBS="$(call corner_libs,$(call kit_corner,$*))"
+
+$(ACCURACY)/%_opensta.log: $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model-accuracy: block, $* corner, OpenSTA"
+	@VIEW=block NETLIST=$< SPEF=$(BUILD)/final/$(DESIGN)_$(call rc_corner,$*).spef $(PORT_TIMING_ENV) \
+		sta -no_init -no_splash -exit scripts/port_timing.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	@mv $@.new $@
+
+$(ACCURACY)/%_router.log: $(BUILD)/5_3_leakage.odb $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model-accuracy: block, $* corner, the router's timer"
+	@VIEW=block DATABASE=$< SPEF=$(BUILD)/final/$(DESIGN)_$(call rc_corner,$*).spef $(PORT_TIMING_ENV) \
+		$(call layout,scripts/port_timing.tcl) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	@mv $@.new $@
+
+$(ACCURACY)/%_model.log: $(BUILD)/final/$(DESIGN)_%.lib scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model-accuracy: model $(notdir $<)"
+	@VIEW=model MODEL=$< $(PORT_TIMING_ENV) sta -no_init -no_splash -exit scripts/port_timing.tcl > $@.new 2>&1 \
+		|| { tail -n 20 $@.new; exit 1; }
+	@mv $@.new $@
+
+model-accuracy: $(foreach corner,slow fast,$(addprefix $(ACCURACY)/$(corner)_,opensta.log router.log model.log)) scripts/model_accuracy.py
+	@python3 scripts/model_accuracy.py $(ACCURACY) --corner slow $(BUILD)/final/$(DESIGN)_slow.lib \
+		--corner fast $(BUILD)/final/$(DESIGN)_fast.lib | tee $(LOGS)/model_accuracy.log
