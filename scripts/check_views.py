@@ -121,6 +121,8 @@ def pin_table(pins, width, height):
               f"{', '.join(f'{layer} {count}' for layer, count in sorted(layers.items()))}  "
               f"from {places[0]:.3f} to {places[-1]:.3f} um, pitch {step_text}{layer_step}")
         print(f"views:          {bus_runs([name for _, name, _ in entries])}")
+        scalars = [f"{name} {layer} {place:.3f}" for place, name, layer in entries if not name.endswith("]")]
+        print(f"views:          single pins at: {', '.join(scalars)}")
 
 
 def supply_table(shapes):
