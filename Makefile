@@ -460,10 +460,10 @@ $(BUILD)/final/$(DESIGN)_$(corner).lib: LAYOUT_ENV += SPEF=$(BUILD)/final/$(DESI
 # CONSTRAINTS FOR THE CHIP
 # constraints/ssba_chip.sdc with the register that sign-off's port budgets
 # count from on this layout written in by name.
-$(HANDOFF)/$(DESIGN).sdc.stamp: $(BUILD)/5_3_leakage.odb FORCE
+$(BUILD)/7_chip_sdc.stamp: $(BUILD)/5_3_leakage.odb FORCE
 	$(call stamp,$< flow/settings.tcl flow/chip_sdc.tcl constraints/$(DESIGN)_chip.sdc $(SDC),$(LAYOUT_SETTINGS))
 
-$(HANDOFF)/$(DESIGN).sdc: $(HANDOFF)/$(DESIGN).sdc.stamp $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef
+$(HANDOFF)/$(DESIGN).sdc: $(BUILD)/7_chip_sdc.stamp $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef
 	@mkdir -p $(LOGS)
 	@echo "layout: flow/chip_sdc.tcl, log in $(LOGS)/7_chip_sdc.log"
 	@IN=$(BUILD)/5_3_leakage.odb OUT=$@ TEMPLATE=constraints/$(DESIGN)_chip.sdc \
