@@ -1,0 +1,299 @@
+Integration notes
+=================
+
+``ssba`` is a flat hard macro in ASAP7 with one clock, ``clk``, at 941 ps.
+The chip holds two copies, one per receive path. Each copy takes the FFT
+engine's resource elements on its west edge and sends its records to the
+result DMA from its east edge. Ports and their behaviour are specified in
+"SSB beam analyzer interface", and the design in "SSB beam analyzer
+specification".
+
+The figures below are those of route-3 (RTL of commit c739c38, flow of
+commit c509656) unless a section names another run. ``make handoff`` and
+``make model-accuracy`` ran on that database with the scripts of commit
+6ab7046, and their logs are ``build/ssba/logs/handoff.log`` and
+``build/ssba/logs/model_accuracy.log``. Both targets print tables that can
+be pasted here when the layout changes.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/ssba/handoff/`` and reads
+each back once with the open tool that loads it at the chip.
+
+===================  ==========================================  ======================
+file                 content                                     read back by
+===================  ==========================================  ======================
+``ssba.gds``         routed layout merged with the kit's cell    KLayout
+                     layouts, filler and decap cells included
+``ssba.lef``         abstract: outline, pins, obstructions       OpenROAD
+``ssba_slow.lib``    timing model at SS, 0.63 V, 100 C           OpenSTA
+``ssba_typ.lib``     timing model at TT, 0.70 V, 25 C            OpenSTA
+``ssba_fast.lib``    timing model at FF, 0.77 V, 0 C             OpenSTA
+``ssba.v``           final netlist, proved equal to the RTL      OpenSTA
+                     (``make equiv`` on route-3)
+``ssba_max.spef``    parasitics for the slow corner              OpenSTA, with SS cells
+``ssba_min.spef``    parasitics for the fast corner              OpenSTA, with FF cells
+``ssba.sdc``         the block's constraints, modes ``func``     OpenSTA, ``func`` at SS
+                     and ``shift``                               and ``shift`` at FF
+===================  ==========================================  ======================
+
+The read-back holds the pins of the abstract, the three models and the GDS
+labels to the netlist's 218 ports, by name and direction. It fails on any
+warning, except that the timer reads the kit's 22 filler, decap and tap
+masters as empty boxes. Each GDS label lies on its abstract pin's layer,
+inside its pin shape. ``make handoff-selftest`` renames an abstract pin,
+turns a model pin round and names a missing port in the constraints, and
+each fault is caught.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 223.02 x 159.84 um with its origin at the
+lower left corner (abstract ``SIZE 223.02 BY 159.84``, class ``BLOCK``). The
+GDS top cell ``ssba`` spans exactly that box. There are no pins on the north
+edge, where the eight SRAMs stand in a row.
+
+Pins are 24 nm wide on the die edge. Positions are the pin centres along
+the edge, in um from the south (west and east edges) or the west (south
+edge).
+
+=====  ====  ===============  ==================================  =====================================
+edge   pins  layers           order                               position and pitch
+=====  ====  ===============  ==================================  =====================================
+west   133   M4 67, M6 66     ``rst_n``, ``re_tdata[0:127]``,     ``rst_n`` at 4.140, the stream above
+                              ``re_tlast``, ``re_tready``,        it up to 109.648 (``re_tvalid``),
+                              ``re_tuser``, ``re_tvalid``         layers alternating, 0.748 to 2.016
+                                                                  apart, 1.536 to 2.016 on one layer
+east   67    M4 34, M6 33     ``res_tdata[0:63]``,                6.156 to 109.692 (``res_tvalid``),
+                              ``res_tlast``, ``res_tready``,      layers alternating, 1.516 to 1.620
+                              ``res_tvalid``                      apart, 3.120 to 3.200 on one layer
+south  18    M5               ``scan_in[0]``, ``scan_out[0]`` to  8.988 to 214.044; ``clk`` at 111.516,
+                              ``scan_in[3]``, ``scan_out[3]``,    ``scan_en`` at 115.500
+                              ``clk``, ``scan_en``, then chains
+                              4 to 7 alike
+=====  ====  ===============  ==================================  =====================================
+
+Source: route-3, ``make handoff``.
+
+Placement at the chip
+---------------------
+
+Each receive path gets its own copy. Only the orientations ``N`` (R0) and
+``FS`` (mirrored about the x axis) keep the RE stream on the west edge and
+the results on the east. ``FS`` moves ``clk`` and the scan pins to the
+north edge and the SRAM row to the south, and reverses the order of the
+west and east pins. The M9 supply straps run north to south, so their x
+positions are the same in both orientations. The chip may route nothing
+over the block on M1 to M7. The abstract obstructs M1 to M9 over the whole
+outline, because the block's own grid occupies M8 and M9.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge on M5. The tree is built
+from SLVT buffers and reaches every flop and the clock pin of every SRAM.
+Insertion delay is counted from the rising edge at ``clk`` to the register
+clock pins, with no derate and an ideal edge at the pin:
+
+======  =========  ==========  ========================
+corner  earliest   latest      latest less earliest
+======  =========  ==========  ========================
+SS      151.2 ps   182.6 ps    31.4 ps
+FF      98.2 ps    127.2 ps    29.0 ps
+======  =========  ==========  ========================
+
+Source: route-3, ``make model-accuracy`` (block, OpenSTA). The earliest
+figure is an early arrival and the latest a late one, so their difference
+is wider than the skew between pins. The timing models give the same
+insertion in their ``min_clock_tree_path`` and ``max_clock_tree_path``
+groups, to within 0.1 ps. OpenSTA does not use these groups in its clock
+reports (it shows no latency at the block's ``clk`` pin), so the chip's
+clock tree must be given these figures to balance the block with the FFT
+engine and the result DMA.
+
+With the block's own constraints at SS (5% OCV, the specification's driver
+on ``clk``), every clock pin lies between 191.8 and 212.8 ps, mean 201.3 ps,
+a skew of 21.0 ps against the 40 ps target, and the specification's limit
+of 350 ps holds (route-3, ``make insertion``). The registers on port paths
+lie within 7.8 ps of the mean arrival (route-3, sign-off ``clocks``,
+``port_skew/func/SS/clk``).
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. The chip must
+synchronise it to the block's clock and hold it low for at least 4 cycles.
+It has the shared input budget of 470 ps. While ``rst_n`` is low, and for
+two edges after it is first sampled high, ``re_tready`` and ``res_tvalid``
+are low. A reset drops the SSB being ingested, any SSB being measured and
+every filled slot, and it cuts off a record half sent. The result DMA must
+therefore be reset with the block. The SRAM contents are not cleared, and
+they are rewritten before they are read.
+
+Port budgets and timing views
+-----------------------------
+
+The specification's budgets count from the mean clock arrival at the
+block's registers, and assume a ``BUFx4_ASAP7_75t_R`` driving every input
+and a load of 10 fF on every output.
+
+================================================  ======  ===============  ===========
+ports                                             dir     budget, func     budget, shift
+================================================  ======  ===============  ===========
+``re_tvalid``, ``re_tdata``, ``re_tuser``,        in      380 ps           2,000 ps
+``re_tlast``
+``re_tready``                                     out     420 ps           2,000 ps
+``res_tready``                                    in      470 ps           2,000 ps
+``res_tvalid``, ``res_tdata``, ``res_tlast``      out     470 ps           2,000 ps
+``rst_n``, ``scan_en``, ``scan_in``               in      470 ps           2,000 ps
+``scan_out``                                      out     470 ps           2,000 ps
+================================================  ======  ===============  ===========
+
+``ssba.sdc`` holds these budgets for timing the block alone from the
+netlist and parasitics. It is ``constraints/ssba_chip.sdc`` with the
+reference register written in by ``flow/chip_sdc.tcl``: the register clock
+pin that sign-off's port budgets count from on this layout, so the file
+needs no sign-off helper. It reads in mode ``func`` unless ``ssba_mode`` is
+set to ``shift`` first. It carries the variation of the specification: 5%
+OCV on cells and nets, 10% on the SRAM's arcs (its view is typical only),
+and clock uncertainty of 28 ps for setup and 8 ps for hold.
+
+The Liberty models hold none of this. They were written from the clock
+alone, with no budget, driver, load or derate, so their arcs count from the
+block's ``clk`` pin, insertion included, and are tables of slew and load.
+The chip applies its own budgets, drivers and derates to them. On the
+hand-off views, the block's constraints give:
+
+=====================================  ==========  ==========
+check                                  setup       hold
+=====================================  ==========  ==========
+``func``, SS, ``ssba_max.spef``        +8.19 ps    +27.73 ps
+``shift``, FF, ``ssba_min.spef``       +2722.99    +11.74 ps
+=====================================  ==========  ==========
+
+Source: route-3, ``make handoff``. Sign-off read +14.3 ps of setup and
++8.0 ps of hold at FF on the same layout (route-3, ``runs/route3_signoff.rst``)
+with its own extraction. The hand-off parasitics are the router's
+extraction, which the flow also reads about 6 ps worse on the worst path
+(+8.0 ps).
+
+The kit has one extraction rule set, correlated at its nominal corner, so
+``ssba_max.spef`` and ``ssba_min.spef`` are extracted from the same rules in
+sessions of their own and hold the same parasitics. Sign-off treats ASAP7
+alike. The RC spread is left to the chip's derates.
+
+Timing model accuracy
+---------------------
+
+Each port group's arcs in the SS and FF models were compared with the
+block's own timing at the same ports, on the final netlist with the
+parasitics of the same corner. Both sides were timed under the same
+conditions: an ideal clock edge at ``clk``, the specification's driver on
+every other input, 10 fF on every output, zero port delays and no derate or
+uncertainty, so that a slack reads as the port's requirement. The block
+was timed by OpenSTA and by the router's timer, and the models, each in a
+wrapper of its own, by OpenSTA. Each figure is the worst of the group. The
+pessimism is the model's figure less the block's, per port, signed so that a
+positive value is on the safe side, and the range covers every port of the
+group. On the ``clk`` rows it is the plain difference.
+
+======  =============  ======================  =======  ======  =====  =============  ============
+corner  ports          figure                  OpenSTA  router  model  pessimism      pessimism
+                                                                       vs OpenSTA     vs router
+======  =============  ======================  =======  ======  =====  =============  ============
+SS      ``re_*`` in    setup                   301.6    306.8   307.0  -0.0 to 11.8   0.0 to 0.2
+SS      ``re_*`` in    hold                    81.1     82.1    82.0   -0.1 to 14.9   -0.1 to -0.0
+SS      res_tready     setup                   209.8    210.3   210.3  0.6            0.0
+SS      res_tready     hold                    46.5     46.5    46.4   -0.1           -0.0
+SS      rst_n          setup                   6.8      6.7     6.8    0.0            0.0
+SS      rst_n          hold                    40.0     40.0    40.0   -0.0           -0.0
+SS      re_tready      clock to output, late   351.6    351.5   352.0  0.4            0.5
+SS      re_tready      clock to output, early  325.7    325.7   325.7  -0.0           -0.0
+SS      ``res_*`` out  clock to output, late   554.6    554.8   555.7  0.4 to 1.1     0.4 to 0.9
+SS      ``res_*`` out  clock to output, early  315.4    315.4   315.4  -0.1 to 0.4    -0.0 to 0.3
+SS      clk            insertion, latest       182.6    182.6   182.6  -0.0           0.0
+SS      clk            insertion, earliest     151.2    151.3   151.3  0.0            0.0
+FF      ``re_*`` in    setup                   113.0    115.5   115.6  0.0 to 6.1     0.0 to 0.1
+FF      ``re_*`` in    hold                    74.3     74.6    74.5   -0.0 to 7.8    -0.1 to -0.0
+FF      res_tready     setup                   90.5     90.7    90.7   0.2            0.0
+FF      res_tready     hold                    51.4     51.4    51.4   0.0            -0.0
+FF      rst_n          setup                   -29.0    -29.0   -29.0  0.0            0.1
+FF      rst_n          hold                    56.5     56.5    56.5   0.0            -0.0
+FF      re_tready      clock to output, late   198.7    198.7   198.9  0.3            0.3
+FF      re_tready      clock to output, early  188.5    188.5   188.5  0.0            -0.0
+FF      ``res_*`` out  clock to output, late   292.0    292.2   292.5  0.2 to 0.5     0.2 to 0.4
+FF      ``res_*`` out  clock to output, early  184.2    184.2   184.2  -0.1 to 0.2    -0.0 to 0.2
+FF      clk            insertion, latest       127.2    127.2   127.2  0.0            0.0
+FF      clk            insertion, earliest     98.2     98.2    98.2   0.0            0.0
+======  =============  ======================  =======  ======  =====  =============  ============
+
+All figures in ps. Source: route-3, ``make model-accuracy``.
+
+Every model arc lies within 0.9 ps of the router's timer, which wrote the
+models, and no arc is more than 0.1 ps optimistic against either timer.
+Against OpenSTA the RE stream's inputs read up to 11.8 ps more setup and
+14.9 ps more hold at SS (6.1 and 7.8 ps at FF), on the low bits of
+``re_tdata`` that carry the configuration fields and on the stream's
+control inputs. These are differences between the two timers, not errors of
+the model. For ``re_tdata[9]``, a report of that path in each timer (a
+scratch session, not a make target) showed the input buffer driving 15.7 fF
+with a 128 ps slew into ``u_ingest._1993_``, an AO32 gate that takes the net
+on two inputs: the router's timer gives the gate 80.7 ps and OpenSTA 68.6 ps.
+Both differences are on the safe side, so the models are kept as written.
+At the chip, the setup and hold margins of the RE stream read up to 15 ps
+worse on the models than flat timing in OpenSTA would show.
+
+Power
+-----
+
+The supply pins are the M9 straps, 1.6 um wide and running north to south
+over the full height of the core:
+
+=====  ======  ==================================  =======
+net    straps  centres                             pitch
+=====  ======  ==================================  =======
+VDD    20      10.360 to 215.560 um                10.8 um
+VSS    20      7.560 to 212.760 um                 10.8 um
+=====  ======  ==================================  =======
+
+Source: route-3, ``make handoff``. The chip joins them with M9 straps at the
+same x positions, or through V9 from the layer above, on the 10.8 um pitch
+of each net.
+
+Static IR drop is shared between the levels, because their drops add. Of the
+3% per rail that the requirements allow, the block takes 1.5% and the chip's
+grid the other 1.5%, measured to the block's M9 pins. The block's own drop,
+with ideal supplies on its M9 pins, is 0.85% on VDD and 0.75% on VSS, with
+each SRAM at its Liberty power plus 1.2 mW (route-3, sign-off ``ir``). The
+block draws 68.0 mW at TT on the bench's sustained workload (route-3,
+sign-off ``power``), about 97 mA at 0.7 V. Both figures rest on the SRAM's
+typical-only view and are estimates.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 1,383
+flops and inverts, and chains 1 to 7 hold 1,384 flops each and do not
+invert, 11,071 scan flops in all (route-3, ``make scan-sim`` on the final
+netlist, which shifted every chain without error). ``scan_en`` must be held
+low in functional operation. The chains shift at 200 MHz (5.0 ns) with
+``scan_en`` high, and capture uses the functional timing. Every clock gate
+passes the clock while ``scan_en`` is high.
+
+What the views leave out
+------------------------
+
+* The SRAM ``fakeram_256x64`` has no layout in the kit. It is an empty cell
+  in the GDS and a black box in DRC and LVS.
+* The SRAM's timing view is typical only. Its arcs carry a 10% derate in the
+  block's constraints, and every figure that rests on it (paths through the
+  SRAM, power, IR drop) is an estimate.
+* ``ssba_max.spef`` and ``ssba_min.spef`` come from one rule set and are
+  equal.
+* The timing models carry no derate, budget, driver or load, and their clock
+  tree path groups are not used by OpenSTA.
+* The abstract has no antenna figures for the pins.
+* The netlist holds filler, decap and tap cells, which have no timing view,
+  and 256 unused outputs (adder carries and the like) whose nets have no
+  parasitics because they have no load.
