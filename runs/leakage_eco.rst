@@ -84,3 +84,26 @@ LVT and SLVT logic cells, 13,774 moved to RVT and 2,420 SLVT cells to LVT;
 TT 25 C standard-cell leakage 147.6 to 102.6 uW (30.5% less); setup WNS at
 SS 8.0 to 8.1 ps with the floor at 8.0 ps (the routed WNS); hold 6.7 ps
 before and after. The 50 ps round to RVT put back 5,073 cells.
+
+Two lanes (route-4 and route-5)
+-------------------------------
+
+The stage now also puts back the drivers of a failing path's side inputs,
+the cause found on route-2 above (commit 8920087). On route-5
+(``runs/lanes2_signoff.rst``), from ``build/ssba/reports/leakage_eco.rpt``
+and the stage's log: of 26,877 LVT and SLVT logic cells (675 sequential and
+403 clock cells kept), 9,728 moved to RVT and 2,059 SLVT cells to LVT.
+
+=======================================  ==========  ==========
+figure                                   before      after
+=======================================  ==========  ==========
+TT 25 C standard-cell leakage            94.5 uW     65.1 uW
+TT 25 C leakage with the SRAMs' view     1.126 mW    1.096 mW
+setup WNS at SS (flow)                   +27.8 ps    +15.0 ps
+hold WNS over SS and FF (flow)           +8.9 ps     +8.7 ps
+setup / hold at SS and FF (sign-off)                 +22.5 ps SS, +8.3 ps FF
+=======================================  ==========  ==========
+
+That is 31.1% less standard-cell leakage. No round had to go back whole.
+The 35 ps round to RVT put back 3,422 cells. Route-4, the same flow before
+the design-rule repair on global routes, gave 94.4 to 64.9 uW.

@@ -5,8 +5,9 @@ One row per run that decided something. Slack is setup at SS with 5% OCV
 and 28 ps uncertainty, on ideal clocks until the clock tree exists. Overflow
 is the placer's final overflow until a global route has been run. Area is the
 standard-cell area of the netlist at that stage (the eight SRAMs add 5,618
-um2). Hold, routing overflow and DRC need the clock tree and the router, which
-only route-1 and route-2 reached.
+um2). Hold, routing overflow and DRC need the clock tree and the router.
+Runs up to route-3 are of the four-lane RTL and stay as history; synth-2
+and later are of the two-lane RTL.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +95,35 @@ only route-1 and route-2 reached.
      - 0 router, 0 DRC
      - 14,285
      - ``route3_signoff.rst``, ``leakage_eco.rst``, ``signoff.csv``
+   * - synth-2
+     - 23db365
+     - synthesis, two lanes (62,823 cells)
+     - +0.3 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,470
+     - ``trial_synthesis.rst``
+   * - route-4
+     - 23db365 (RTL), flow of 8920087
+     - two lanes, routed, leakage ECO, GDS, whole sign-off (FAIL: one slew
+       pin) and own checks
+     - +18.0 (sign-off, SS)
+     - 0
+     - +8.3 ps (FF)
+     - 0 after the final global route
+     - 0 router, 0 DRC
+     - 9,472
+     - ``lanes2_signoff.rst``
+   * - route-5
+     - 23db365 (RTL), flow of 78e7a5b
+     - design-rule repair on global routes, whole sign-off (SIGNOFF PASS,
+       lock judged) and own checks
+     - +22.5 (sign-off, SS)
+     - 0
+     - +8.3 ps (FF)
+     - 0 after the final global route
+     - 0 router, 0 DRC
+     - 9,476
+     - ``lanes2_signoff.rst``, ``leakage_eco.rst``, ``signoff.csv``
