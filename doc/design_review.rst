@@ -211,8 +211,11 @@ their test function in ``model/test_model.py``.
      - The generator keeps its four-RE step (an even and odd word pair),
        serves the even half on the even read and the odd half on the odd
        read, and steps or reloads only after the odd read.
-     - bench ``test=workload`` and ``test=offsets`` bit-exact, with cases
-       whose SSS and DMRS values differ across words 63 and 99
+     - bench ``test=workload`` and ``test=offsets`` bit-exact; model
+       ``test_t2_cases_differ_after_early_reload`` (the cases hold SSBs
+       whose SSS and DMRS values differ across words 63 and 99); the bench
+       fails an RTL copy with either early reload
+       (``runs/t2_early_reload.rst``)
    * - T3
      - Keeping ``LANES`` = 4 beside 2 makes the store, generator, sequencer
        and lanes carry two read orders, and no bench, coverage or mutant run

@@ -483,107 +483,10 @@ modes add the case analysis.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c739c38, after the first full pass to GDS. At the
-54% starting utilization the die is 223.02 x 159.84 um (die_area_um2 =
-35,648) and the core 218.7 x 155.5 um. Later RTL changes need a reason from a
-report, a review finding or a failing test, named in the commit.
-
-Floorplan
----------
-
-The die and the core are rectangles of width to height 1.4:1, sized for a
-starting utilization of 54% (standard cells of the synthesized netlist plus
-macros, over the core). With 8,470 um2 of standard cells from synthesis
-(62,823 cells, run synth-2) and 5,618 um2 of SRAM (eight macros of 16.72 x
-42 um), the core is 191.1 x 136.1 um (aspect 1.404, utilization 54.17%) and
-the die 195.426 x 140.400 um with its margin (die_area_um2 = 27,438). The
-floorplan script derives the outline from the netlist at every run.
-
-* The eight SRAMs stand in one row flush with the north core edge, in four
-  pairs, one pair a slot, slot 0 westmost. Bank 2s is mirrored (MY, pins on
-  its east edge) and bank 2s+1 unrotated (R0, pins on its west edge), so the
-  pair faces a shared channel of at least 8 um that holds no standard cells.
-  The pairs are spread evenly over the core's width. The logic gets the
-  band of about 94 um below the row, which the lanes' area needs: two rows
-  of SRAMs, north and south, would leave a band of 43 um at the planned size
-  and put the lanes above 150% density.
-* The read-port mux sits just south of the row's middle, and each lane
-  holds its own read register.
-  The lanes fill the middle of the band below them, ingest and the reference
-  generator its west end, search, sequencer and report its east end. The
-  placer forms these regions without fences. The lane area is taken from
-  the larger lane (17,720 cells, both lanes carry the cross products), and
-  the placement check holds every 10 um window at 65% or less after scan
-  and repair.
-* ``re_*`` pins are on the west edge and ``res_*`` pins on the east edge, on
-  M4 and M6. ``clk`` sits where its trunk to the tree is shortest, and the
-  scan pins are on the south edge.
-* Signals route on M2 to M7. Power: M1 and M2 rails on the rows; straps on
-  M5 (5.4 um pitch), M6 (10.8 um), M7 (21.6 um), M8 and M9 (10.8 um); the
-  block's supply pins are the M9 straps. Over each SRAM a macro grid of M5
-  (2.16 um), M6 (4.32 um) and M7 (5.4 um) straps joins the SRAM's M4 supply
-  bars to the M8 mesh.
-* Static IR drop is within 1.5% per rail, with each SRAM at its Liberty power
-  plus 1.2 mW. The requirements allow 3%, shared between the chip's levels
-  because their drops add, so the block takes half and leaves half to the
-  chip's grid.
-* RVT, LVT and SLVT are open to synthesis and repair. The final netlist holds
-  at most 32% SLVT and at least 35% RVT cells. After closure a leakage
-  recovery ECO (``flow/leakage_eco.tcl``) swaps cells with slack towards RVT
-  on the routed database (no re-placement, no new routing, clock network
-  untouched), and leakage at TT 25 C is recorded before and after. Logic
-  cells move from LVT and SLVT to RVT in rounds of falling slack thresholds,
-  then the SLVT cells left move to LVT; every swapped cell on or loading a
-  path that ends below the floor (the routed WNS or 15 ps, whichever is
-  lower) at SS goes back. Flops, clock gates and cells on clock nets keep
-  their Vt. Swaps slow cells down, which only helps hold at FF, and the
-  stage fails if a hold miss appears all the same.
-* The block's views for the chip are its GDS, DEF, netlist, extracted
-  parasitics, a LEF abstract and Liberty timing models at SS, TT and FF
-  (``make abstract``), each written in a session of its own from
-  constraints that hold the clock alone (``constraints/ssba_model.sdc``).
-
-Verification
-------------
-
-* ``model/ssba_model.py`` is the bit-exact NumPy model of the whole
-  measurement. ``model/gen_cases.py`` writes the bench's stimulus and expected
-  records into ``tests/cases/``. ``model/test_model.py`` holds the model's own
-  checks of the design-review cases (see "Design review").
-* The self-checking SystemVerilog testbench in ``tb/`` reads those cases.
-  Its runs are listed in the table below. Every run checks each record bit
-  for bit, both streams' AXI4-Stream rules, the ``re_tready`` pattern over
-  the PSS and SSS spans, and the reset window.
-* Project scripts check scan shift through every chain, the four-state reset
-  simulation, starting utilization, insertion delay, the Vt mix, and the
-  floorplan and scan targets. The block is flat, so flat timing across levels
-  does not apply.
-
-=========================  ===========================================================
-run                        content
-=========================  ===========================================================
-test=workload              16 SSBs back to back at full rate, N = 4; prints
-                           ``FIGURE ssb_cycles N`` and gives the activity for power
-test=backpressure seed=1   8 SSBs with random gaps on ``re_tvalid`` and random
-                           ``res_tready``
-test=config                iteration counts 0 to 7, cell IDs at the ends of the range,
-                           burst positions
-test=malformed             data without configuration, configuration without data,
-                           short and long SSBs, configuration in mid-SSB
-test=full                  ``res_tready`` low across three finished SSBs until all
-                           four slots are full
-test=offsets               timing offsets up to the cyclic prefix and frequency offsets,
-                           every DMRS index
-test=lowlevel              -24 dBFS at 1% EVM, phase 0 and every quadrant edge
-test=reset_ingest          reset in mid-SSB ingest, first beat in the first cycle that
-                           ``re_tready`` allows
-test=reset_pass            reset in fit 1, residual 1, search, fit 2 and residual 4
-test=reset_record          reset in mid-record with ``res_tready`` held low
-test=workload_bp seed=2    the workload with random back-pressure on both streams
-test=search                SSBs without DMRS (every score zero, so index 0 by the tie
-                           rule), two-hypothesis near-ties at full level and 48 dB down,
-                           weak DMRS in noise
-=========================  ===========================================================
-
-Every reset in the bench is held for the minimum of 4 cycles, and the first
-reset of each run starts from the simulator's random state.
+The RTL was first frozen at commit c739c38, at four lanes, after the first
+full pass to GDS. The change to two lanes after trial synthesis (the design
+review's findings T1 to T3) reopened it, and the RTL is frozen a second time
+at commit 23db365. At the 54% starting utilization the die is 195.426 x
+140.400 um (die_area_um2 = 27,438) and the core 191.106 x 136.080 um
+(route-5, ``runs/lanes2_signoff.rst``). Later RTL changes need a reason from
+a report, a review finding or a failing test, named in the commit.
