@@ -176,8 +176,9 @@ their test function in ``model/test_model.py``.
        subcarriers rms adds 0.15 rad, and the record shows about 18% EVM.
      - serious
      - Pairs across word boundaries within a segment join the slope sums
-       (two more complex products in lanes 0 and 2), so the inner noise
-       terms cancel along each segment.
+       (two more complex products in lanes 0 and 2 of the four-lane
+       design; at two lanes lane 0 takes its partner from lane 1 two cycles
+       back), so the inner noise terms cancel along each segment.
      - model ``test_s1_evm_not_inflated_by_slope_noise``; bench runs
        bit-exact
    * - S2
