@@ -514,6 +514,9 @@ handoff-selftest: $(HANDOFF_VIEWS)
 		echo "handoff-selftest: the broken views were NOT caught"; exit 1; \
 	fi
 	@status=0; \
+	if grep -q '^Traceback' $(LOGS)/handoff_selftest.log; then \
+		echo "handoff-selftest: the read-back crashed on the broken views"; status=1; \
+	fi; \
 	for fault in 'ssba.lef lacks 1 ports of the netlist: re_tlast' 'ssba_fast.lib gives other directions to res_tready' \
 		'constraints func: .*res_tuser'; do \
 		if grep -E "FAULT .*$$fault" $(LOGS)/handoff_selftest.log; then echo "handoff-selftest: caught"; \

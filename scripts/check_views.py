@@ -175,7 +175,8 @@ def read_gds(path, design, size, lef_pins, layer_map, netlist, findings):
             findings.fail(f"GDS has no label {net}")
 
     misplaced = []
-    for name in sorted(set(netlist) & set(labels)):
+    # A port missing from the abstract is reported with the abstract.
+    for name in sorted(set(netlist) & set(labels) & set(lef_pins)):
         lef_layer, (x0, y0, x1, y1) = lef_pins[name]
         spots = [(layer, text.x, text.y) for layer, text in labels[name]]
         pin_layer = layout.find_layer(*layer_map[f"{lef_layer}.PIN"])
