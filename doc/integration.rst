@@ -8,12 +8,14 @@ result DMA from its east edge. Ports and their behaviour are specified in
 "SSB beam analyzer interface", and the design in "SSB beam analyzer
 specification".
 
-The figures below are those of route-3 (RTL of commit c739c38, flow of
-commit c509656) unless a section names another run. ``make handoff`` and
-``make model-accuracy`` ran on that database with the scripts of commit
-6ab7046, and their logs are ``build/ssba/logs/handoff.log`` and
-``build/ssba/logs/model_accuracy.log``. Both targets print tables that can
-be pasted here when the layout changes.
+The figures below are those of route-5 (RTL of commit 23db365, flow of
+commit 78e7a5b, two derotation lanes) unless a section names another run.
+``make handoff handoff-selftest model-accuracy`` ran on that database with
+the scripts of commit 51d8bf4, and their logs are
+``build/ssba/logs/handoff.log``, ``build/ssba/logs/handoff_selftest.log`` and
+``build/ssba/logs/model_accuracy.log``. ``make handoff`` and ``make
+model-accuracy`` print tables that can be pasted here when the layout
+changes.
 
 Views
 -----
@@ -30,8 +32,9 @@ file                 content                                     read back by
 ``ssba_slow.lib``    timing model at SS, 0.63 V, 100 C           OpenSTA
 ``ssba_typ.lib``     timing model at TT, 0.70 V, 25 C            OpenSTA
 ``ssba_fast.lib``    timing model at FF, 0.77 V, 0 C             OpenSTA
-``ssba.v``           final netlist, proved equal to the RTL      OpenSTA
-                     (``make equiv`` on route-3)
+``ssba.v``           final netlist, proved equal to the          OpenSTA
+                     synthesized netlist (route-5, sign-off
+                     ``equiv``)
 ``ssba_max.spef``    parasitics for the slow corner              OpenSTA, with SS cells
 ``ssba_min.spef``    parasitics for the fast corner              OpenSTA, with FF cells
 ``ssba.sdc``         the block's constraints, modes ``func``     OpenSTA, ``func`` at SS
@@ -49,8 +52,8 @@ each fault is caught.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 223.02 x 159.84 um with its origin at the
-lower left corner (abstract ``SIZE 223.02 BY 159.84``, class ``BLOCK``). The
+The outline is a rectangle of 195.426 x 140.400 um with its origin at the
+lower left corner (abstract ``SIZE 195.426 BY 140.4``, class ``BLOCK``). The
 GDS top cell ``ssba`` spans exactly that box. There are no pins on the north
 edge, where the eight SRAMs stand in a row.
 
@@ -62,19 +65,19 @@ edge).
 edge   pins  layers           order                               position and pitch
 =====  ====  ===============  ==================================  =====================================
 west   133   M4 67, M6 66     ``rst_n``, ``re_tdata[0:127]``,     ``rst_n`` at 4.140, the stream above
-                              ``re_tlast``, ``re_tready``,        it up to 109.648 (``re_tvalid``),
-                              ``re_tuser``, ``re_tvalid``         layers alternating, 0.748 to 2.016
-                                                                  apart, 1.536 to 2.016 on one layer
-east   67    M4 34, M6 33     ``res_tdata[0:63]``,                6.156 to 109.692 (``res_tvalid``),
-                              ``res_tlast``, ``res_tready``,      layers alternating, 1.516 to 1.620
-                              ``res_tvalid``                      apart, 3.120 to 3.200 on one layer
-south  18    M5               ``scan_in[0]``, ``scan_out[0]`` to  8.988 to 214.044; ``clk`` at 111.516,
-                              ``scan_in[3]``, ``scan_out[3]``,    ``scan_en`` at 115.500
+                              ``re_tlast``, ``re_tready``,        it up to 90.256 (``re_tvalid``),
+                              ``re_tuser``, ``re_tvalid``         layers alternating, 0.596 to 2.016
+                                                                  apart, 1.248 to 2.016 on one layer
+east   67    M4 34, M6 33     ``res_tdata[0:63]``,                6.156 to 90.252 (``res_tvalid``),
+                              ``res_tlast``, ``res_tready``,      layers alternating, 1.220 to 1.324
+                              ``res_tvalid``                      apart, 2.496 to 2.592 on one layer
+south  18    M5               ``scan_in[0]``, ``scan_out[0]`` to  8.124 to 187.308; ``clk`` at 97.692,
+                              ``scan_in[3]``, ``scan_out[3]``,    ``scan_en`` at 101.724
                               ``clk``, ``scan_en``, then chains
                               4 to 7 alike
 =====  ====  ===============  ==================================  =====================================
 
-Source: route-3, ``make handoff``.
+Source: route-5, ``make handoff``.
 
 Placement at the chip
 ---------------------
@@ -99,11 +102,11 @@ clock pins, with no derate and an ideal edge at the pin:
 ======  =========  ==========  ========================
 corner  earliest   latest      latest less earliest
 ======  =========  ==========  ========================
-SS      151.2 ps   182.6 ps    31.4 ps
-FF      98.2 ps    127.2 ps    29.0 ps
+SS      145.5 ps   176.4 ps    30.9 ps
+FF      92.5 ps    118.0 ps    25.5 ps
 ======  =========  ==========  ========================
 
-Source: route-3, ``make model-accuracy`` (block, OpenSTA). The earliest
+Source: route-5, ``make model-accuracy`` (block, OpenSTA). The earliest
 figure is an early arrival and the latest a late one, so their difference
 is wider than the skew between pins. The timing models give the same
 insertion in their ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -113,10 +116,10 @@ clock tree must be given these figures to balance the block with the FFT
 engine and the result DMA.
 
 With the block's own constraints at SS (5% OCV, the specification's driver
-on ``clk``), every clock pin lies between 191.8 and 212.8 ps, mean 201.3 ps,
-a skew of 21.0 ps against the 40 ps target, and the specification's limit
-of 350 ps holds (route-3, ``make insertion``). The registers on port paths
-lie within 7.8 ps of the mean arrival (route-3, sign-off ``clocks``,
+on ``clk``), every clock pin lies between 190.3 and 212.5 ps, mean 200.3 ps,
+a skew of 22.3 ps against the 40 ps target, and the specification's limit
+of 350 ps holds (route-5, ``make insertion``). The registers on port paths
+lie within 4.9 ps of the mean arrival (route-5, sign-off ``clocks``,
 ``port_skew/func/SS/clk``).
 
 Reset
@@ -168,15 +171,16 @@ hand-off views, the block's constraints give:
 =====================================  ==========  ==========
 check                                  setup       hold
 =====================================  ==========  ==========
-``func``, SS, ``ssba_max.spef``        +8.19 ps    +27.73 ps
-``shift``, FF, ``ssba_min.spef``       +2722.99    +11.74 ps
+``func``, SS, ``ssba_max.spef``        +15.33 ps   +27.37 ps
+``shift``, FF, ``ssba_min.spef``       +4509.16    +12.99 ps
 =====================================  ==========  ==========
 
-Source: route-3, ``make handoff``. Sign-off read +14.3 ps of setup and
-+8.0 ps of hold at FF on the same layout (route-3, ``runs/route3_signoff.rst``)
-with its own extraction. The hand-off parasitics are the router's
-extraction, which the flow also reads about 6 ps worse on the worst path
-(+8.0 ps).
+Source: route-5, ``make handoff``. Sign-off read +22.5 ps of setup at SS
+and +8.3 ps of hold at FF on the same layout (route-5,
+``runs/lanes2_signoff.rst``) with its own extraction. The hand-off
+parasitics are the router's extraction, which the flow also reads about
+7 ps worse on the worst path (+15.0 ps after the leakage ECO, route-5,
+``build/ssba/logs/5_3_leakage.log``).
 
 The kit has one extraction rule set, correlated at its nominal corner, so
 ``ssba_max.spef`` and ``ssba_min.spef`` are extracted from the same rules in
@@ -202,47 +206,48 @@ group. On the ``clk`` rows it is the plain difference.
 corner  ports          figure                  OpenSTA  router  model  pessimism      pessimism
                                                                        vs OpenSTA     vs router
 ======  =============  ======================  =======  ======  =====  =============  ============
-SS      ``re_*`` in    setup                   301.6    306.8   307.0  -0.0 to 11.8   0.0 to 0.2
-SS      ``re_*`` in    hold                    81.1     82.1    82.0   -0.1 to 14.9   -0.1 to -0.0
-SS      res_tready     setup                   209.8    210.3   210.3  0.6            0.0
-SS      res_tready     hold                    46.5     46.5    46.4   -0.1           -0.0
-SS      rst_n          setup                   6.8      6.7     6.8    0.0            0.0
-SS      rst_n          hold                    40.0     40.0    40.0   -0.0           -0.0
-SS      re_tready      clock to output, late   351.6    351.5   352.0  0.4            0.5
-SS      re_tready      clock to output, early  325.7    325.7   325.7  -0.0           -0.0
-SS      ``res_*`` out  clock to output, late   554.6    554.8   555.7  0.4 to 1.1     0.4 to 0.9
-SS      ``res_*`` out  clock to output, early  315.4    315.4   315.4  -0.1 to 0.4    -0.0 to 0.3
-SS      clk            insertion, latest       182.6    182.6   182.6  -0.0           0.0
-SS      clk            insertion, earliest     151.2    151.3   151.3  0.0            0.0
-FF      ``re_*`` in    setup                   113.0    115.5   115.6  0.0 to 6.1     0.0 to 0.1
-FF      ``re_*`` in    hold                    74.3     74.6    74.5   -0.0 to 7.8    -0.1 to -0.0
-FF      res_tready     setup                   90.5     90.7    90.7   0.2            0.0
-FF      res_tready     hold                    51.4     51.4    51.4   0.0            -0.0
-FF      rst_n          setup                   -29.0    -29.0   -29.0  0.0            0.1
-FF      rst_n          hold                    56.5     56.5    56.5   0.0            -0.0
-FF      re_tready      clock to output, late   198.7    198.7   198.9  0.3            0.3
-FF      re_tready      clock to output, early  188.5    188.5   188.5  0.0            -0.0
-FF      ``res_*`` out  clock to output, late   292.0    292.2   292.5  0.2 to 0.5     0.2 to 0.4
-FF      ``res_*`` out  clock to output, early  184.2    184.2   184.2  -0.1 to 0.2    -0.0 to 0.2
-FF      clk            insertion, latest       127.2    127.2   127.2  0.0            0.0
-FF      clk            insertion, earliest     98.2     98.2    98.2   0.0            0.0
+SS      ``re_*`` in    setup                   295.4    295.8   296.0  0.0 to 11.8    0.0 to 0.3
+SS      ``re_*`` in    hold                    71.7     72.4    72.4   -0.3 to 17.1   -0.3 to -0.0
+SS      res_tready     setup                   182.2    182.4   182.8  0.6            0.4
+SS      res_tready     hold                    61.3     61.3    61.0   -0.3           -0.3
+SS      rst_n          setup                   0.6      0.5     0.6    0.0            0.0
+SS      rst_n          hold                    40.9     40.9    40.9   0.0            -0.0
+SS      re_tready      clock to output, late   346.5    346.6   346.9  0.4            0.4
+SS      re_tready      clock to output, early  321.3    321.3   321.3  -0.0           0.0
+SS      ``res_*`` out  clock to output, late   522.9    523.0   523.6  0.4 to 0.8     0.4 to 0.7
+SS      ``res_*`` out  clock to output, early  313.0    313.1   313.1  -0.3 to 0.2    -0.0 to 0.3
+SS      clk            insertion, latest       176.4    176.5   176.5  0.1            0.0
+SS      clk            insertion, earliest     145.5    145.5   145.5  0.0            0.0
+FF      ``re_*`` in    setup                   141.5    141.7   141.9  0.0 to 6.0     0.0 to 0.2
+FF      ``re_*`` in    hold                    65.7     66.0    66.0   -0.2 to 9.1    -0.2 to -0.0
+FF      res_tready     setup                   65.8     68.0    68.3   2.5            0.2
+FF      res_tready     hold                    58.0     58.1    57.8   -0.2           -0.2
+FF      rst_n          setup                   -28.3    -28.3   -28.2  0.0            0.0
+FF      rst_n          hold                    55.1     55.2    55.1   0.0            -0.0
+FF      re_tready      clock to output, late   194.0    194.0   194.3  0.3            0.2
+FF      re_tready      clock to output, early  184.5    184.5   184.5  -0.0           -0.0
+FF      ``res_*`` out  clock to output, late   274.2    274.2   274.6  0.2 to 0.5     0.2 to 0.4
+FF      ``res_*`` out  clock to output, early  180.1    180.1   180.1  -0.1 to 0.2    -0.0 to 0.2
+FF      clk            insertion, latest       118.0    118.0   118.0  0.0            0.0
+FF      clk            insertion, earliest     92.5     92.6    92.6   0.1            0.0
 ======  =============  ======================  =======  ======  =====  =============  ============
 
-All figures in ps. Source: route-3, ``make model-accuracy``.
+All figures in ps. Source: route-5, ``make model-accuracy``.
 
-Every model arc lies within 0.9 ps of the router's timer, which wrote the
-models, and no arc is more than 0.1 ps optimistic against either timer.
+Every model arc lies within 0.7 ps of the router's timer, which wrote the
+models, and no arc is more than 0.3 ps optimistic against either timer.
 Against OpenSTA the RE stream's inputs read up to 11.8 ps more setup and
-14.9 ps more hold at SS (6.1 and 7.8 ps at FF), on the low bits of
-``re_tdata`` that carry the configuration fields and on the stream's
-control inputs. These are differences between the two timers, not errors of
-the model. For ``re_tdata[9]``, a report of that path in each timer (a
-scratch session, not a make target) showed the input buffer driving 15.7 fF
-with a 128 ps slew into ``u_ingest._1993_``, an AO32 gate that takes the net
-on two inputs: the router's timer gives the gate 80.7 ps and OpenSTA 68.6 ps.
-Both differences are on the safe side, so the models are kept as written.
-At the chip, the setup and hold margins of the RE stream read up to 15 ps
-worse on the models than flat timing in OpenSTA would show.
+17.1 ps more hold at SS (6.0 and 9.1 ps at FF), and ``res_tready`` reads
+2.5 ps more setup at FF. These are differences between the two timers, not
+errors of the model. The per-port logs of the same run
+(``build/ssba/accuracy/``) place every RE stream difference above 2 ps on
+the bits of ``re_tdata`` that carry the configuration fields (bits 0 to 9,
+16 to 18 and 24 to 29), and at FF also on ``re_tlast``. The largest are
+``re_tdata[5]`` in setup and ``re_tdata[17]`` in hold. No path report was
+made on route-5, so the gates behind them are not named here. Both
+differences are on the safe side, so the models are kept as written. At the
+chip, the setup and hold margins of the RE stream read up to 17 ps worse on
+the models than flat timing in OpenSTA would show.
 
 Power
 -----
@@ -253,30 +258,30 @@ over the full height of the core:
 =====  ======  ==================================  =======
 net    straps  centres                             pitch
 =====  ======  ==================================  =======
-VDD    20      10.360 to 215.560 um                10.8 um
-VSS    20      7.560 to 212.760 um                 10.8 um
+VDD    17      10.360 to 183.160 um                10.8 um
+VSS    18      7.560 to 191.160 um                 10.8 um
 =====  ======  ==================================  =======
 
-Source: route-3, ``make handoff``. The chip joins them with M9 straps at the
+Source: route-5, ``make handoff``. The chip joins them with M9 straps at the
 same x positions, or through V9 from the layer above, on the 10.8 um pitch
 of each net.
 
 Static IR drop is shared between the levels, because their drops add. Of the
 3% per rail that the requirements allow, the block takes 1.5% and the chip's
 grid the other 1.5%, measured to the block's M9 pins. The block's own drop,
-with ideal supplies on its M9 pins, is 0.85% on VDD and 0.75% on VSS, with
-each SRAM at its Liberty power plus 1.2 mW (route-3, sign-off ``ir``). The
-block draws 68.0 mW at TT on the bench's sustained workload (route-3,
-sign-off ``power``), about 97 mA at 0.7 V. Both figures rest on the SRAM's
+with ideal supplies on its M9 pins, is 0.86% on VDD and 0.80% on VSS, with
+each SRAM at its Liberty power plus 1.2 mW (route-5, sign-off ``ir``). The
+block draws 56.3 mW at TT on the bench's sustained workload (route-5,
+sign-off ``power``), about 80 mA at 0.7 V. Both figures rest on the SRAM's
 typical-only view and are estimates.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 1,383
-flops and inverts, and chains 1 to 7 hold 1,384 flops each and do not
-invert, 11,071 scan flops in all (route-3, ``make scan-sim`` on the final
-netlist, which shifted every chain without error). ``scan_en`` must be held
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 and 4
+hold 1,006 flops each and do not invert, and chains 1 to 3 and 5 to 7 hold
+1,007 flops each and invert, 8,054 scan flops in all (route-5, ``make
+scan-sim`` on the final netlist, which shifted every chain without error). ``scan_en`` must be held
 low in functional operation. The chains shift at 200 MHz (5.0 ns) with
 ``scan_en`` high, and capture uses the functional timing. Every clock gate
 passes the clock while ``scan_en`` is high.
@@ -295,5 +300,5 @@ What the views leave out
   tree path groups are not used by OpenSTA.
 * The abstract has no antenna figures for the pins.
 * The netlist holds filler, decap and tap cells, which have no timing view,
-  and 256 unused outputs (adder carries and the like) whose nets have no
+  and 237 unused outputs (adder carries and the like) whose nets have no
   parasitics because they have no load.

@@ -1,9 +1,9 @@
 Release notes
 =============
 
-This release candidate of ``ssba`` is the layout of route-3: the RTL of
-commit c739c38 with the flow of commit c509656, four derotation lanes, on a
-die of 223.02 x 159.84 um.
+This release candidate of ``ssba`` is the layout of route-5: the RTL of
+commit 23db365 with the flow of commit 78e7a5b, two derotation lanes, on a
+die of 195.426 x 140.400 um.
 
 Views
 -----
@@ -15,56 +15,65 @@ each back. "Integration notes" describes them and how the chip uses them.
 * ``ssba.lef``, the abstract
 * ``ssba_slow.lib``, ``ssba_typ.lib`` and ``ssba_fast.lib``, timing models at
   SS, TT and FF
-* ``ssba.v``, the final netlist, proved equal to the RTL
+* ``ssba.v``, the final netlist, proved equal to the synthesized netlist
 * ``ssba_max.spef`` and ``ssba_min.spef``, parasitics for the slow and fast
   corners
 * ``ssba.sdc``, the block's constraints in modes ``func`` and ``shift``
 
-On route-3 every view read back without a warning, and its pins matched the
-netlist's 218 ports (``make handoff`` with the scripts of commit 6ab7046).
+On route-5 every view read back without a warning, and its pins matched the
+netlist's 218 ports (``make handoff`` with the scripts of commit 51d8bf4).
 
 Sign-off
 --------
 
-The whole sign-off run on route-3 ended in **SIGNOFF PASS**, with 27 checks
-passed and none open, setup +14.3 ps at SS and hold +8.0 ps at FF. The
-project's own checks (scan shift, four-state reset, Vt mix, insertion delay
-and their self-tests) passed in the same ``make signoff``. The run and its
-excerpts are in ``runs/route3_signoff.rst``, and its figures in
-``runs/signoff.csv``.
+The whole sign-off run on route-5 ended in **SIGNOFF PASS**, with 28 checks
+passed and none open, setup +22.5 ps at SS and hold +8.3 ps at FF (+27.0 ps
+at SS). It ran in the project's own checkout, so ``lock`` was judged. The
+project's own checks (scan shift, four-state reset, Vt mix, insertion delay,
+the floorplan check and their self-tests) passed in the same ``make
+signoff``. The run and its excerpts are in ``runs/lanes2_signoff.rst``, and
+its figures in ``runs/signoff.csv``.
 
 Pending
 -------
 
 ``signoff/pending`` is empty. These items stay open:
 
-* No second whole sign-off run has compared its figures with the record of
-  route-3.
-* DRC ran on 74 of the die's 368 windows, in the one draw of the default
-  seed.
-* Sign-off's ``rtl`` check rests 2,147 of its 33,880 compare points on
-  random cycles. The final netlist was proved equal to the RTL by ``make
-  equiv``.
-* Five mutants survive without tests (``runs/mutants.rst``).
+* The run wrote its figures to ``runs/signoff.csv`` and compared none, so
+  no second whole sign-off run has yet been held to the record of route-5.
+* DRC ran on 60 of the die's 300 windows in the whole run. Further draws are
+  recorded in ``runs/drc_draws.rst``.
+* Sign-off's ``rtl`` check proved 6,860 of 8,054 registers' next states and
+  rests the rest on 64 random runs of 20,000 cycles. Its ``equiv`` check
+  proved the final netlist equal to the synthesized netlist. ``make equiv``
+  has not been run on route-5.
+* Seven mutants survive in the whole run (``runs/mutants.rst``): the
+  reference generator's ``pss_word`` stuck at 1, bit 3 of the sequencer's
+  ``pass_age``, ingest's FILLING state, the reset constant of the search's
+  ``score_hypothesis``, lane 0's reset for its ``seg_start`` and for lane
+  1's ``last``, and the reset value of the sequencer's ``power_busy``.
 
 Known limitations
 -----------------
 
 * The SRAM ``fakeram_256x64`` has no layout in the kit. It is an empty cell
   in the GDS and a black box in DRC and LVS, and its timing view is typical
-  only, so paths through it, the power (68.0 mW at TT on the workload) and
-  the IR drop (0.85% on VDD, 0.75% on VSS) are estimates.
+  only, so paths through it, the power (56.3 mW at TT on the workload) and
+  the IR drop (0.86% on VDD, 0.80% on VSS) are estimates (route-5, sign-off
+  ``power`` and ``ir``).
 * The kit has one extraction rule set, so the maximum and minimum
   parasitics are equal, and the RC spread is left to the chip's derates.
 * The timing models are written by the router's timer. OpenSTA reads the
-  RE stream's inputs up to 11.8 ps less setup and 14.9 ps less hold at SS
-  than the models give (route-3, ``make model-accuracy``), which is on the
+  RE stream's inputs up to 11.8 ps less setup and 17.1 ps less hold at SS
+  than the models give (route-5, ``make model-accuracy``), which is on the
   safe side.
-* The hand-off parasitics read about 6 ps more pessimistic on the worst
-  setup path than sign-off's own extraction (+8.2 against +14.3 ps).
+* The hand-off parasitics read about 7 ps more pessimistic on the worst
+  setup path than sign-off's own extraction (+15.3 against +22.5 ps on
+  route-5, ``make handoff`` and sign-off ``slack``).
 * OpenSTA does not use the models' clock tree path groups, so the chip's
   tree must be given the insertion delay from "Integration notes".
-* Hold at FF (+8.0 ps) is the thinnest margin.
+* Hold at FF (+8.3 ps on route-5, sign-off ``slack``) is the thinnest
+  margin.
 * Sign-off's routing check holds clock nets to the LEF's spacing, not to
   their double-spacing rule.
 * A boosted PSS raises the reported EVM, since one gain serves all REs (see
