@@ -244,8 +244,8 @@ errors of the model. The per-port logs of the same run
 the bits of ``re_tdata`` that carry the configuration fields (bits 0 to 9,
 16 to 18 and 24 to 29), and at FF also on ``re_tlast``. The largest are
 ``re_tdata[5]`` in setup and ``re_tdata[17]`` in hold. No path report was
-made on route-5, so the gates behind them are not named here. Both
-differences are on the safe side, so the models are kept as written. At the
+made on route-5, so the gates behind them are not named here. Every one
+of these differences is on the safe side, so the models are kept as written. At the
 chip, the setup and hold margins of the RE stream read up to 17 ps worse on
 the models than flat timing in OpenSTA would show.
 
