@@ -32,9 +32,9 @@ file                 content                                     read back by
 ``ssba_slow.lib``    timing model at SS, 0.63 V, 100 C           OpenSTA
 ``ssba_typ.lib``     timing model at TT, 0.70 V, 25 C            OpenSTA
 ``ssba_fast.lib``    timing model at FF, 0.77 V, 0 C             OpenSTA
-``ssba.v``           final netlist, proved equal to the          OpenSTA
-                     synthesized netlist (route-5, sign-off
-                     ``equiv``)
+``ssba.v``           final netlist, proved equal to the RTL      OpenSTA
+                     (route-5, ``make equiv``) and to the
+                     synthesized netlist (sign-off ``equiv``)
 ``ssba_max.spef``    parasitics for the slow corner              OpenSTA, with SS cells
 ``ssba_min.spef``    parasitics for the fast corner              OpenSTA, with FF cells
 ``ssba.sdc``         the block's constraints, modes ``func``     OpenSTA, ``func`` at SS

@@ -45,8 +45,9 @@ Pending
   recorded in ``runs/drc_draws.rst``.
 * Sign-off's ``rtl`` check proved 6,860 of 8,054 registers' next states and
   rests the rest on 64 random runs of 20,000 cycles. Its ``equiv`` check
-  proved the final netlist equal to the synthesized netlist. ``make equiv``
-  has not been run on route-5.
+  proved the final netlist equal to the synthesized netlist, and ``make
+  equiv`` proved it equivalent to the RTL with scan enable held low (route-5,
+  verdict in ``tools/log_excerpts.rst``).
 * Seven mutants survive in the whole run (``runs/mutants.rst``): the
   reference generator's ``pss_word`` stuck at 1, bit 3 of the sequencer's
   ``pass_age``, ingest's FILLING state, the reset constant of the search's
