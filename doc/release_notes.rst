@@ -41,9 +41,9 @@ Pending
 
 * The run wrote its figures to ``runs/signoff.csv`` and compared none, so
   no second whole sign-off run has yet been held to the record of route-5.
-* DRC ran on 60 of the die's 300 windows in the whole run; with five more
-  draws on the same GDS, 174 of the 300 windows were checked
-  (``runs/drc_draws.rst``), and the other 126 were not.
+* DRC ran on 60 of the die's 300 windows in the whole run; with seven more
+  draws on the same GDS, at least 187 of the 300 windows were checked
+  (``runs/drc_draws.rst``), and the other 112 or 113 were not.
 * Sign-off's ``rtl`` check proved 6,860 of 8,054 registers' next states and
   rests the rest on 64 random runs of 20,000 cycles. Its ``equiv`` check
   proved the final netlist equal to the synthesized netlist, and ``make
