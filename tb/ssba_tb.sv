@@ -17,6 +17,7 @@ module ssba_tb;
   localparam int DRAIN_CYCLES = 2400;     // longer than one SSB's passes
   localparam int ERROR_LIMIT = 10;
   localparam int FIGURE_LIMIT = 2000;     // cycles per SSB at N = 4, two lanes
+  localparam int SCHEDULE_CYCLES = 1647;  // passes and turnarounds of one SSB at N = 4
   localparam int STEADY_SKIP = 2;
 
   int item_kind[$];
@@ -482,6 +483,11 @@ module ssba_tb;
         $display("FIGURE ssb_cycles %0.1f", mean);
         if (mean > FIGURE_LIMIT)
           fail($sformatf("%0.1f cycles per SSB, above %0d", mean, FIGURE_LIMIT));
+
+        // A late turnaround leaves every record right and the goal met, so
+        // the period is also held to the schedule.
+        if (mean > SCHEDULE_CYCLES)
+          fail($sformatf("%0.1f cycles per SSB, slower than the schedule of %0d", mean, SCHEDULE_CYCLES));
       end
     end
     finish_run();
