@@ -417,3 +417,54 @@ ir-estimate: $(IR_INPUT)
 	@IN=$(IR_INPUT) POWER=$(IR_POWER) GRID=$(IR_GRID) OUT=$(IR_OUT) $(LAYOUT_ENV) \
 		$(call layout,scripts/ir_estimate.tcl) > $(LOGS)/ir_estimate.log 2>&1 || { tail -n 20 $(LOGS)/ir_estimate.log; exit 1; }
 	@grep -E 'ir_estimate:|Net +:|Percentage drop' $(LOGS)/ir_estimate.log
+
+# MUTANT PROOFS
+# Each patch in tests/cases/mutants/ is a survivor of the mutant check that
+# changes no port in any bench run. A copy of the RTL with the patch is
+# proved equal to the RTL after reset. The selftest takes a mutant that the
+# bench catches and passes only when the proof finds the difference.
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+MUTANT_PROOFS := $(BUILD)/mutant_proofs
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch))
+MUTANT_SELFTEST_PATCH := tests/cases/mutants/selftest/reset_rst_port_stuck_1.patch
+
+# $(call mutant_proof,PATCH,FOLDER) leaves the checker's exit code in FOLDER/status
+define mutant_proof
+	@rm -rf $(2)
+	@mkdir -p $(2)/in $(2)/rtl
+	@cp $(RTL) $(2)/rtl/
+	@patch -s -p1 -d $(2) < $(1)
+	@echo "mutant proof: $(1), log in $(2)/run.log"
+	@$(call rtl_reference,$(2)/in/ref.v,$(RTL)) > $(2)/reference.log 2>&1 || { tail -n 20 $(2)/reference.log; exit 1; }
+	@$(call rtl_gates,$(2)/in/mutant.gates.v,$(addprefix $(2)/,$(RTL))) > $(2)/mutant.log 2>&1 || { tail -n 20 $(2)/mutant.log; exit 1; }
+	@$(call mutant_equivalence_job,$(2))
+	@($(call equivalence,$(2))) > $(2)/run.log 2>&1 && echo 0 > $(2)/status || echo $$? > $(2)/status
+endef
+
+$(MUTANT_PROOFS)/%/status: tests/cases/mutants/%.patch $(RTL)
+	$(call mutant_proof,$<,$(@D))
+
+mutant-proofs: $(MUTANT_PATCHES:tests/cases/mutants/%.patch=$(MUTANT_PROOFS)/%/status)
+	@status=0; \
+	for file in $^; do \
+		name=$$(basename $$(dirname $$file)); \
+		code=$$(cat $$file); \
+		if [ $$code = $(EQUIVALENT_EXIT) ]; then \
+			echo "mutant-proofs: $$name: proved equal to the RTL"; \
+		elif [ $$code = $(DIFFERENT_EXIT) ]; then \
+			echo "mutant-proofs: $$name: differs from the RTL"; status=1; \
+		else \
+			echo "mutant-proofs: $$name: no proof (exit $$code)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+mutant-proofs-selftest: $(MUTANT_SELFTEST_PATCH) $(RTL)
+	$(call mutant_proof,$<,$(MUTANT_PROOFS)/selftest)
+	@code=$$(cat $(MUTANT_PROOFS)/selftest/status); \
+	if [ $$code = $(DIFFERENT_EXIT) ]; then \
+		echo "mutant-proofs-selftest: the reset held on every unit differs from the RTL: caught"; \
+	else \
+		echo "mutant-proofs-selftest: exit $$code, NOT caught"; exit 1; \
+	fi
