@@ -376,7 +376,9 @@ total at N = 4                                         1,647
 =====================================================  ===========
 
 The CORDIC's 75 cycles for iteration 1 hide inside the 128-cycle residual
-pass.
+pass. The bench's workload run also fails when the period exceeds this
+schedule, since a late turnaround can leave every record right and the goal
+met.
 
 The next SSB's passes start once the report unit has taken the previous
 record, so the steady-state period at N = 4 is the above while ingest keeps
