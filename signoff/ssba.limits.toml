@@ -60,3 +60,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ssb_cycles"
 max = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 27500
