@@ -26,10 +26,17 @@ def window_of(path, pitch_x, pitch_y):
     return votes.most_common(1)[0][0] if votes else None
 
 
+def name_list(windows):
+    # Column and row from the die's lower left corner, both from 0.
+    return " ".join(f"c{x}r{y}" for x, y in sorted(windows, key=lambda w: (w[1], w[0]))) or "none"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--list", action="store_true",
+                        help="also print each folder's new windows and the windows still unchecked")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
     pitch_x = args.die[0] / args.grid[0]
@@ -47,10 +54,16 @@ def main():
                 unplaced += 1
             else:
                 windows.add(window)
-        print(f"drc_windows: {folder}: {len(clips)} clips, {len(windows)} windows placed")
+        print(f"drc_windows: {folder}: {len(clips)} clips, {len(windows)} windows placed, "
+              f"{len(windows - union)} not in an earlier folder")
+        if args.list:
+            print(f"drc_windows: {folder}: new " + name_list(windows - union))
         union |= windows
     total = args.grid[0] * args.grid[1]
     print(f"drc_windows: {len(union)} of {total} windows covered, {unplaced} clips not placed")
+    if args.list:
+        unchecked = {(x, y) for x in range(args.grid[0]) for y in range(args.grid[1])} - union
+        print(f"drc_windows: unchecked ({len(unchecked)}) " + name_list(unchecked))
 
 
 if __name__ == "__main__":
