@@ -8,11 +8,13 @@ result DMA from its east edge. Ports and their behaviour are specified in
 "SSB beam analyzer interface", and the design in "SSB beam analyzer
 specification".
 
-The figures below are those of route-5 (RTL of commit 23db365, flow of
-commit 78e7a5b, two derotation lanes) unless a section names another run.
-``make handoff handoff-selftest model-accuracy`` ran on that database with
-the scripts of commit 51d8bf4, and their logs are
-``build/ssba/logs/handoff.log``, ``build/ssba/logs/handoff_selftest.log`` and
+The figures below are those of release-1, the release run of release 1.0
+on commit d040581 (RTL of commit 23db365, flow of commit 78e7a5b, two
+derotation lanes), unless a section names another run. release-1 rebuilt
+the layout of route-5 from the sources, and every figure here came out
+equal to route-5's. ``make handoff handoff-selftest model-accuracy`` ran on
+release-1's database, and their logs are ``build/ssba/logs/handoff.log``,
+``build/ssba/logs/handoff_selftest.log`` and
 ``build/ssba/logs/model_accuracy.log``. ``make handoff`` and ``make
 model-accuracy`` print tables that can be pasted here when the layout
 changes.
@@ -33,7 +35,7 @@ file                 content                                     read back by
 ``ssba_typ.lib``     timing model at TT, 0.70 V, 25 C            OpenSTA
 ``ssba_fast.lib``    timing model at FF, 0.77 V, 0 C             OpenSTA
 ``ssba.v``           final netlist, proved equal to the RTL      OpenSTA
-                     (route-5, ``make equiv``) and to the
+                     (release-1, ``make equiv``) and to the
                      synthesized netlist (sign-off ``equiv``)
 ``ssba_max.spef``    parasitics for the slow corner              OpenSTA, with SS cells
 ``ssba_min.spef``    parasitics for the fast corner              OpenSTA, with FF cells
@@ -77,7 +79,7 @@ south  18    M5               ``scan_in[0]``, ``scan_out[0]`` to  8.124 to 187.3
                               4 to 7 alike
 =====  ====  ===============  ==================================  =====================================
 
-Source: route-5, ``make handoff``.
+Source: release-1, ``make handoff``.
 
 Placement at the chip
 ---------------------
@@ -106,7 +108,7 @@ SS      145.5 ps   176.4 ps    30.9 ps
 FF      92.5 ps    118.0 ps    25.5 ps
 ======  =========  ==========  ========================
 
-Source: route-5, ``make model-accuracy`` (block, OpenSTA). The earliest
+Source: release-1, ``make model-accuracy`` (block, OpenSTA). The earliest
 figure is an early arrival and the latest a late one, so their difference
 is wider than the skew between pins. The timing models give the same
 insertion in their ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -118,8 +120,8 @@ engine and the result DMA.
 With the block's own constraints at SS (5% OCV, the specification's driver
 on ``clk``), every clock pin lies between 190.3 and 212.5 ps, mean 200.3 ps,
 a skew of 22.3 ps against the 40 ps target, and the specification's limit
-of 350 ps holds (route-5, ``make insertion``). The registers on port paths
-lie within 4.9 ps of the mean arrival (route-5, sign-off ``clocks``,
+of 350 ps holds (release-1, ``make insertion``). The registers on port paths
+lie within 4.9 ps of the mean arrival (release-1, sign-off ``clocks``,
 ``port_skew/func/SS/clk``).
 
 Reset
@@ -175,11 +177,11 @@ check                                  setup       hold
 ``shift``, FF, ``ssba_min.spef``       +4509.16    +12.99 ps
 =====================================  ==========  ==========
 
-Source: route-5, ``make handoff``. Sign-off read +22.5 ps of setup at SS
-and +8.3 ps of hold at FF on the same layout (route-5,
-``runs/lanes2_signoff.rst``) with its own extraction. The hand-off
+Source: release-1, ``make handoff``. Sign-off read +22.5 ps of setup at SS
+and +8.3 ps of hold at FF on the same layout (release-1,
+``runs/release_signoff.rst``) with its own extraction. The hand-off
 parasitics are the router's extraction, which the flow also reads about
-7 ps worse on the worst path (+15.0 ps after the leakage ECO, route-5,
+7 ps worse on the worst path (+15.0 ps after the leakage ECO, release-1,
 ``build/ssba/logs/5_3_leakage.log``).
 
 The kit has one extraction rule set, correlated at its nominal corner, so
@@ -232,7 +234,7 @@ FF      clk            insertion, latest       118.0    118.0   118.0  0.0      
 FF      clk            insertion, earliest     92.5     92.6    92.6   0.1            0.0
 ======  =============  ======================  =======  ======  =====  =============  ============
 
-All figures in ps. Source: route-5, ``make model-accuracy``.
+All figures in ps. Source: release-1, ``make model-accuracy``.
 
 Every model arc lies within 0.7 ps of the router's timer, which wrote the
 models, and no arc is more than 0.3 ps optimistic against either timer.
@@ -244,7 +246,7 @@ errors of the model. The per-port logs of the same run
 the bits of ``re_tdata`` that carry the configuration fields (bits 0 to 9,
 16 to 18 and 24 to 29), and at FF also on ``re_tlast``. The largest are
 ``re_tdata[5]`` in setup and ``re_tdata[17]`` in hold. No path report was
-made on route-5, so the gates behind them are not named here. Every one
+made on release-1, so the gates behind them are not named here. Every one
 of these differences is on the safe side, so the models are kept as written. At the
 chip, the setup and hold margins of the RE stream read up to 17 ps worse on
 the models than flat timing in OpenSTA would show.
@@ -262,7 +264,7 @@ VDD    17      10.360 to 183.160 um                10.8 um
 VSS    18      7.560 to 191.160 um                 10.8 um
 =====  ======  ==================================  =======
 
-Source: route-5, ``make handoff``. The chip joins them with M9 straps at the
+Source: release-1, ``make handoff``. The chip joins them with M9 straps at the
 same x positions, or through V9 from the layer above, on the 10.8 um pitch
 of each net.
 
@@ -270,8 +272,8 @@ Static IR drop is shared between the levels, because their drops add. Of the
 3% per rail that the requirements allow, the block takes 1.5% and the chip's
 grid the other 1.5%, measured to the block's M9 pins. The block's own drop,
 with ideal supplies on its M9 pins, is 0.86% on VDD and 0.80% on VSS, with
-each SRAM at its Liberty power plus 1.2 mW (route-5, sign-off ``ir``). The
-block draws 56.3 mW at TT on the bench's sustained workload (route-5,
+each SRAM at its Liberty power plus 1.2 mW (release-1, sign-off ``ir``). The
+block draws 56.3 mW at TT on the bench's sustained workload (release-1,
 sign-off ``power``), about 80 mA at 0.7 V. Both figures rest on the SRAM's
 typical-only view and are estimates.
 
@@ -280,7 +282,7 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 and 4
 hold 1,006 flops each and do not invert, and chains 1 to 3 and 5 to 7 hold
-1,007 flops each and invert, 8,054 scan flops in all (route-5, ``make
+1,007 flops each and invert, 8,054 scan flops in all (release-1, ``make
 scan-sim`` on the final netlist, which shifted every chain without error). ``scan_en`` must be held
 low in functional operation. The chains shift at 200 MHz (5.0 ns) with
 ``scan_en`` high, and capture uses the functional timing. Every clock gate

@@ -127,3 +127,15 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,476
      - ``lanes2_signoff.rst``, ``leakage_eco.rst``, ``signoff.csv``
+   * - release-1
+     - d040581 (RTL of 23db365, flow of 78e7a5b)
+     - release run from an empty build: synthesis to GDS, whole sign-off
+       under ``--release`` (SIGNOFF PASS, lock, goals and record judged) and
+       own checks; every recorded figure equal to route-5's
+     - +22.5 (sign-off, SS)
+     - 0
+     - +8.3 ps (FF)
+     - 0 after the final global route
+     - 0 router, 0 DRC
+     - 9,476
+     - ``release_signoff.rst``, ``drc_draws.rst``
