@@ -490,5 +490,7 @@ full pass to GDS. The change to two lanes after trial synthesis (the design
 review's findings T1 to T3) reopened it, and the RTL is frozen a second time
 at commit 23db365. At the 54% starting utilization the die is 195.426 x
 140.400 um (die_area_um2 = 27,438) and the core 191.106 x 136.080 um
-(route-5, ``runs/lanes2_signoff.rst``). Later RTL changes need a reason from
-a report, a review finding or a failing test, named in the commit.
+(route-5, ``runs/lanes2_signoff.rst``). The die area is held to a goal of at
+most 27,500 um2, which sign-off's ``goals`` check judges. Later RTL changes
+need a reason from a report, a review finding or a failing test, named in
+the commit. Release 1.0 is this RTL with the flow of route-5.
