@@ -8,7 +8,7 @@ import sys
 import klayout.db as db
 
 
-def window_of(path, pitch_x, pitch_y):
+def window_of(path, pitch_x, pitch_y, columns, rows):
     # A clip keeps some full-length rails and straps, so its window is the
     # one that most layers clipped to about one window agree on.
     layout = db.Layout()
@@ -23,7 +23,31 @@ def window_of(path, pitch_x, pitch_y):
             continue
         centre = box.center()
         votes[(int(centre.x // pitch_x), int(centre.y // pitch_y))] += 1
-    return votes.most_common(1)[0][0] if votes else None
+    if votes:
+        return votes.most_common(1)[0][0]
+    return window_by_shapes(layout, pitch_x, pitch_y, columns, rows)
+
+
+def window_by_shapes(layout, pitch_x, pitch_y, columns, rows, halo=0.3):
+    # Over the SRAM row no layer is cut to one window. Every shape of a clip
+    # touches its window, so take the window that most shapes touch, and
+    # only if it leads the next one clearly.
+    top = layout.top_cell()
+    touches = collections.Counter()
+    for index in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().dbbox().transformed(shapes.dtrans())
+            shapes.next()
+            if box.width() > 0.5 * columns * pitch_x and box.height() > 0.5 * rows * pitch_y:
+                continue
+            for x in range(max(0, int((box.left - halo) // pitch_x)), min(columns - 1, int((box.right + halo) // pitch_x)) + 1):
+                for y in range(max(0, int((box.bottom - halo) // pitch_y)), min(rows - 1, int((box.top + halo) // pitch_y)) + 1):
+                    touches[(x, y)] += 1
+    ranked = touches.most_common(2)
+    if not ranked or (len(ranked) == 2 and ranked[0][1] < 1.5 * ranked[1][1]):
+        return None
+    return ranked[0][0]
 
 
 def name_list(windows):
@@ -49,7 +73,7 @@ def main():
             sys.exit(f"drc_windows: no window clips in {folder}")
         windows = set()
         for path in clips:
-            window = window_of(path, pitch_x, pitch_y)
+            window = window_of(path, pitch_x, pitch_y, args.grid[0], args.grid[1])
             if window is None:
                 unplaced += 1
             else:
