@@ -607,3 +607,68 @@ mutant-proofs-selftest: $(MUTANT_SELFTEST_PATCH) $(RTL)
 	else \
 		echo "mutant-proofs-selftest: exit $$code, NOT caught"; exit 1; \
 	fi
+
+# MUTANT RELATIONS
+# The equivalence checker pairs registers one to one and finds no relation
+# for these mutants. A relation file beside a patch names the unit to cut
+# both designs down to, the registers that the mutant may change and the
+# conditions under which they must still agree. The model checker then proves
+# by induction, from any power-up state common to both designs, with scan_en
+# low and every other input free, that every other register gets the same
+# next state, every output agrees and the conditions hold. The selftest
+# searches 8 cycles of the whole block for an output that the selftest
+# mutant changes, with no register shared.
+.PHONY: mutant-relations mutant-relations-selftest
+
+MUTANT_RELATIONS := $(BUILD)/mutant_relations
+RELATION_TIMEOUT_S = 600
+
+# $(call relation_proof,PATCH,RELATION,FOLDER,OPTIONS) leaves proved,
+# differs, broken or open in FOLDER/status
+define relation_proof
+	@rm -rf $(3)
+	@mkdir -p $(3)/golden $(3)/mutant/rtl
+	@cp $(RTL) $(3)/golden/
+	@cp $(RTL) $(3)/mutant/rtl/
+	@patch -s -p1 -d $(3)/mutant < $(1)
+	@echo "relation proof: $(1), log in $(3)/run.log"
+	@python3 scripts/mutant_miter.py --golden $(3)/golden --mutant $(3)/mutant/rtl --relation $(2) \
+		--work $(3)/work --timeout $(RELATION_TIMEOUT_S) $(4) > $(3)/run.log 2>&1 || { tail -n 5 $(3)/run.log; exit 1; }
+	@(cd $(3)/work && sby -f proof.sby) >> $(3)/run.log 2>&1 || true
+	@if grep -q 'DONE (PASS' $(3)/run.log; then echo proved; \
+	elif ! grep -q 'DONE (FAIL' $(3)/run.log; then echo open; \
+	elif awk '/counterexample trace \[induction\]/ { stop = 1 } !stop && /failed assertion miter\.port_/ { found = 1 } END { exit !found }' $(3)/run.log; then echo differs; \
+	else echo broken; fi > $(3)/status
+endef
+
+$(MUTANT_RELATIONS)/%/status: tests/cases/mutants/%.relation tests/cases/mutants/%.patch $(RTL) scripts/mutant_miter.py
+	$(call relation_proof,tests/cases/mutants/$*.patch,$<,$(@D))
+
+RELATION_FILES := $(sort $(wildcard tests/cases/mutants/*.relation))
+
+mutant-relations: $(RELATION_FILES:tests/cases/mutants/%.relation=$(MUTANT_RELATIONS)/%/status)
+	@status=0; \
+	for patch in $(MUTANT_PATCHES); do \
+		name=$$(basename $$patch .patch); \
+		file=$(MUTANT_RELATIONS)/$$name/status; \
+		if [ ! -f tests/cases/mutants/$$name.relation ]; then \
+			echo "mutant-relations: $$name: no relation written, still a survivor"; status=1; \
+		elif [ "$$(cat $$file)" = proved ]; then \
+			echo "mutant-relations: $$name: proved equal to the RTL under its relation"; \
+		elif [ "$$(cat $$file)" = differs ]; then \
+			echo "mutant-relations: $$name: an output differs from the RTL"; status=1; \
+		elif [ "$$(cat $$file)" = broken ]; then \
+			echo "mutant-relations: $$name: the relation fails from a common start, no proof"; status=1; \
+		else \
+			echo "mutant-relations: $$name: no answer within $(RELATION_TIMEOUT_S) s, no proof"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+mutant-relations-selftest: tests/cases/mutants/selftest/reset_rst_port_stuck_1.relation $(MUTANT_SELFTEST_PATCH) $(RTL) scripts/mutant_miter.py
+	$(call relation_proof,$(MUTANT_SELFTEST_PATCH),$<,$(MUTANT_RELATIONS)/selftest,--bmc 8)
+	@if [ "$$(cat $(MUTANT_RELATIONS)/selftest/status)" = differs ]; then \
+		echo "mutant-relations-selftest: the reset held on every unit changes an output: caught"; \
+	else \
+		echo "mutant-relations-selftest: $$(cat $(MUTANT_RELATIONS)/selftest/status), NOT caught"; exit 1; \
+	fi
