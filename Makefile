@@ -624,7 +624,7 @@ MUTANT_RELATIONS := $(BUILD)/mutant_relations
 RELATION_TIMEOUT_S = 600
 
 # $(call relation_proof,PATCH,RELATION,FOLDER,OPTIONS) leaves proved,
-# differs, broken or open in FOLDER/status
+# differs, broken, unclosed or open (no answer in time) in FOLDER/status
 define relation_proof
 	@rm -rf $(3)
 	@mkdir -p $(3)/golden $(3)/mutant/rtl
@@ -636,6 +636,7 @@ define relation_proof
 		--work $(3)/work --timeout $(RELATION_TIMEOUT_S) $(4) > $(3)/run.log 2>&1 || { tail -n 5 $(3)/run.log; exit 1; }
 	@(cd $(3)/work && sby -f proof.sby) >> $(3)/run.log 2>&1 || true
 	@if grep -q 'DONE (PASS' $(3)/run.log; then echo proved; \
+	elif grep -q 'DONE (UNKNOWN' $(3)/run.log; then echo unclosed; \
 	elif ! grep -q 'DONE (FAIL' $(3)/run.log; then echo open; \
 	elif awk '/counterexample trace \[induction\]/ { stop = 1 } !stop && /failed assertion miter\.port_/ { found = 1 } END { exit !found }' $(3)/run.log; then echo differs; \
 	else echo broken; fi > $(3)/status
@@ -659,6 +660,8 @@ mutant-relations: $(RELATION_FILES:tests/cases/mutants/%.relation=$(MUTANT_RELAT
 			echo "mutant-relations: $$name: an output differs from the RTL"; status=1; \
 		elif [ "$$(cat $$file)" = broken ]; then \
 			echo "mutant-relations: $$name: the relation fails from a common start, no proof"; status=1; \
+		elif [ "$$(cat $$file)" = unclosed ]; then \
+			echo "mutant-relations: $$name: the induction does not close under the relation, no proof"; status=1; \
 		else \
 			echo "mutant-relations: $$name: no answer within $(RELATION_TIMEOUT_S) s, no proof"; status=1; \
 		fi; \
