@@ -663,7 +663,7 @@ mutant-relations: $(RELATION_FILES:tests/cases/mutants/%.relation=$(MUTANT_RELAT
 		elif [ "$$(cat $$file)" = unclosed ]; then \
 			echo "mutant-relations: $$name: the induction does not close under the relation, no proof"; status=1; \
 		else \
-			echo "mutant-relations: $$name: no answer within $(RELATION_TIMEOUT_S) s, no proof"; status=1; \
+			echo "mutant-relations: $$name: no answer (time-out at $(RELATION_TIMEOUT_S) s or an error, see its run.log), no proof"; status=1; \
 		fi; \
 	done; \
 	exit $$status
