@@ -69,41 +69,45 @@ excerpts, under "Mutant proofs".
      - ``refgen_pss_word_stuck_1``
      - Only cycles without a word change: the reference kind is BPSK instead
        of pad, and the lanes accumulate valid words alone.
-     - no answer (exit 2)
+     - no answer (exit 2); no relation written
    * - ``rtl/ssba_ingest.sv`` line 189, no FILLING state on a configuration
        beat
      - ``ingest_no_filling_state``
      - ``slot_open`` treats FREE and FILLING alike and ``slot_ready`` looks
        for READY. A filling slot is never taken or released, because the
        sequencer takes READY slots only.
-     - no answer (exit 2)
+     - no answer (exit 2); by induction under a relation on the whole
+       block, no answer yet (see Open)
    * - ``rtl/ssba_search.sv`` line 57, bit 0 of the reset value of
        ``score_hypothesis`` inverted
      - ``search_score_hypothesis_reset_bit_0``
      - The stale hypothesis shifts out in three edges of the search's
        clock, each with ``score_valid`` clear, and only a valid score reads
        it.
-     - no answer (exit 2)
+     - no answer (exit 2), also at 1,397 s; proved by induction under a
+       relation on ``ssba_search`` (``make mutant-relations``, commit
+       28613ac, 2 s)
    * - ``rtl/ssba_lane.sv`` line 103, lane 0's ``rst`` stuck at 0 for
        ``seg_start``
      - ``lane0_seg_start_without_reset``
      - ``seg_start`` keeps its bits through reset but shifts with ``valid``,
        which reset clears. A stale bit only zeroes the partner of a product
        that nothing accumulates.
-     - no answer (exit 2)
+     - no answer (exit 2); by induction under a relation on lane 0, no
+       answer at 600 s (see Open)
    * - ``rtl/ssba_lane.sv`` line 103, ``rst`` inverted for lane 1's ``last``
      - ``lane1_last_reset_inverted``
      - Lane 1's ``last`` is zero outside reset. Its ``z_last`` and
        ``sum_valid`` drive nothing outside the lane (the search and the
        sequencer take lane 0's), and the edge that the lane's clock gate
        then skips adds zero to accumulators whose sums were already taken.
-     - no answer (exit 2)
+     - no answer (exit 2); no relation written
    * - ``rtl/ssba_seq.sv`` line 433, ``power_busy`` set by reset
      - ``seq_power_busy_reset_to_1``
      - It adds 36 busy cycles after reset. No record can be due that soon,
        since an SSB takes 241 beats to arrive, and each power computation
        clears ``record_power`` and loads its own operands first.
-     - no answer (exit 2)
+     - no answer (exit 2); no relation written
 
 The ingest, lane and ``power_busy`` mutants are the survivors of the
 four-lane design again, with the same reasons. ``rtl/ssba_lane.sv`` line 106 at four lanes held lane 1's
@@ -117,15 +121,61 @@ value of lane 0's ``pass_end``), and drew replacements for both.
 Open
 ----
 
-* The six survivors above rest on the reasoning in the table and on the
-  unchanged port traces, not on a proof. The checker pairs registers by
-  name and behaviour, and each mutant needs a relation that is not a
-  pairing, such as a register that differs only while a valid bit is clear.
+* The checker pairs registers by name and behaviour, and each of the six
+  mutants needs a relation that is not a pairing, such as a register that
+  differs only while a valid bit is clear. Given 1,800 seconds on the search
+  mutant (``make mutant-proofs`` with ``MUTANT_PROOF_WALL_S=1800``, commit
+  d040581) it still ended without an answer, after 1,397 seconds.
+* ``make mutant-relations`` states such a relation and proves it by
+  k-induction with the open model checker. A relation file beside the patch
+  names the unit that both designs are cut down to, the registers that the
+  mutant may change and the conditions under which they must still agree.
+  Every other register is held once for both designs, so each cycle must
+  give it the same next state in both. Clock gates become the enables of
+  their flops, which is exact with ``scan_en`` held low. The SRAM banks are
+  compared at their pins in every cycle and give both designs the same free
+  read data. A pass says that from any power-up state common to both
+  designs, for any inputs, every output and SRAM pin agrees in every cycle.
+* The search mutant passes on ``ssba_search`` with every input free, so
+  nothing about the rest of the block is assumed (``make mutant-relations``,
+  commit 28613ac, 2 seconds in the model checker). Its relation keeps the
+  three ``score_hypothesis`` stages apart and asks them to agree wherever
+  the matching ``score_valid`` bit is set. Without these three conditions
+  the same induction does not close, on the search's ``index`` (the
+  relation file without its ``holds`` lines, on commit 28613ac).
+* ``make mutant-relations-selftest`` runs the miter on the whole block for
+  the selftest mutant with no register shared, and finds ``re_tready``,
+  ``res_tvalid`` and ``res_tlast`` differing two cycles after the start
+  (commit 28613ac, 2 minutes 8 seconds).
+* The other five mutants stay survivors, without a proof.
+* The ingest mutant's relation covers the whole block, starts two cycles
+  into the 4-cycle reset and holds each slot state equal, or FILLING against
+  FREE. It also asks the RTL, outside reset, to take only READY slots, to
+  keep the slot that it fills in FILLING and to release only a BUSY slot.
+  With a depth of 6 the base case passes and the induction does not close
+  (``make mutant-relations``, commit 2427c6d, 54 seconds in the model
+  checker): its counterexample takes a record while the final pass's tags
+  are still in flight, so the next slot is released. A condition that ties a
+  record to the end of its passes is still to be written.
+* The lane 0 mutant's relation keeps ``seg_start``, ``right`` and
+  ``product`` apart, with ``seg_start`` agreeing where ``valid`` is set,
+  ``right`` where ``valid[7]`` is set, and ``product`` wherever a slope or
+  residual sum takes it. Both the base case and the induction step then
+  have to show that two copies of the lane's products agree when their
+  operands do, and both were still in the solver when the run stopped at
+  600 seconds (``make mutant-relations``, commit 2427c6d). A proof needs a
+  relation that keeps the products shared, or a solver step that treats
+  the two multipliers as one function.
+* No relation is written yet for the reference generator's ``pss_word``,
+  lane 1's ``last`` or the sequencer's ``power_busy``. Each reaches further:
+  the stages A4 to A9 of both lanes, every register behind lane 1's clock
+  gate, and every register behind the sequencer's clock gate in the 36
+  cycles after reset.
 * A proof of the ingest mutant on ``ssba_ingest`` alone ends with a
   difference, because the module's inputs may take a slot that is still
   filling, which the sequencer never does. A proof of the search mutant on
-  ``ssba_search`` alone ends without an answer after 300 and 600 seconds.
-  A proof with another engine (the open model checker's PDR on the search
+  ``ssba_search`` alone ends without an answer after 300 and 600 seconds. A
+  proof with another engine (the open model checker's PDR on the search
   module, from zeros) reached frame 25 without an answer in 15 minutes.
 * Lines 123 to 125 of ``rtl/ssba_refgen.sv`` (N_ID1 of 336 or more) stay
   uncovered: no cell ID up to 1007 reaches them. The CORDIC's branches for a
