@@ -615,7 +615,8 @@ mutant-proofs-selftest: $(MUTANT_SELFTEST_PATCH) $(RTL)
 # conditions under which they must still agree. The model checker then proves
 # by induction, from any power-up state common to both designs, with scan_en
 # low and every other input free, that every other register gets the same
-# next state, every output agrees and the conditions hold. The selftest
+# next state, every output agrees and the conditions hold. A relation may
+# start the proof inside a reset, which then holds rst_n low. The selftest
 # searches 8 cycles of the whole block for an output that the selftest
 # mutant changes, with no register shared.
 .PHONY: mutant-relations mutant-relations-selftest
