@@ -1,9 +1,14 @@
 Release notes
 =============
 
-This release candidate of ``ssba`` is the layout of route-5: the RTL of
-commit 23db365 with the flow of commit 78e7a5b, two derotation lanes, on a
-die of 195.426 x 140.400 um.
+Release 1.0 of ``ssba`` is tag ``v1.0``, commit d040581: the two-lane SSB
+beam analyzer, a flat hard macro of 195.426 x 140.400 um in ASAP7 at
+941 ps. The release run release-1 rebuilt it from that commit's sources and
+signed it off. Its design is the RTL of commit 23db365 (the second freeze)
+with the flow of commit 78e7a5b, the layout of route-5, and the commit adds
+the specification's lock with the die-area goal. Later commits add
+documents, run records and proofs, and leave the RTL, the bench, the
+constraints, the flow and the sign-off configuration as they were.
 
 Views
 -----
@@ -20,63 +25,85 @@ each back. "Integration notes" describes them and how the chip uses them.
   corners
 * ``ssba.sdc``, the block's constraints in modes ``func`` and ``shift``
 
-On route-5 every view read back without a warning, and its pins matched the
-netlist's 218 ports (``make handoff`` with the scripts of commit 51d8bf4).
+On release-1's layout every view read back without a warning, and its pins
+matched the netlist's 218 ports (``make handoff``, 9 views). ``make
+handoff-selftest`` caught each of its three broken views, and ``make
+model-accuracy`` gave the figures of "Integration notes", "Timing model
+accuracy".
 
 Sign-off
 --------
 
-The whole sign-off run on route-5 ended in **SIGNOFF PASS**, with 28 checks
-passed and none open, setup +22.5 ps at SS and hold +8.3 ps at FF (+27.0 ps
-at SS). It ran in the project's own checkout, so ``lock`` was judged. The
-project's own checks (scan shift, four-state reset, Vt mix, insertion delay,
-the floorplan check and their self-tests) passed in the same ``make
-signoff``. The run and its excerpts are in ``runs/lanes2_signoff.rst``, and
-its figures in ``runs/signoff.csv``.
+The release run ended in **SIGNOFF PASS** under ``--release``: 29 checks
+passed and none open, ``lock``, ``goals`` and ``record`` among them. ``make
+signoff SIGNOFF_ARGS="--release -j 8"`` ran in the project's own checkout
+on commit d040581, with no untracked files and an empty ``build/``, and
+rebuilt every stage from synthesis to GDS at 4 threads. ``record`` held the
+rebuilt figures to route-5's ``runs/signoff.csv``, and every one came out
+equal to it: setup +22.5 ps at SS and +248.1 ps at FF, hold +8.3 ps at FF
+and +27.0 ps at SS, 1,647 cycles per SSB (goal 2,000), a die of 27,438 um2
+(goal 27,500), 56.3 mW. The project's own checks (scan shift, four-state
+reset, Vt mix, insertion delay, the floorplan check and their self-tests)
+passed in the same ``make``. Excerpts are in ``runs/release_signoff.rst``.
 
 Pending
 -------
 
 ``signoff/pending`` is empty. These items stay open:
 
-* The run wrote its figures to ``runs/signoff.csv`` and compared none, so
-  no second whole sign-off run has yet been held to the record of route-5.
-* DRC ran on 60 of the die's 300 windows in the whole run; with seven more
-  draws on the same GDS, at least 187 of the 300 windows were checked
-  (``runs/drc_draws.rst``), and the other 112 or 113 were not.
+* Mutants: 27 of 30 and 17 of 20 are caught, above the bars of 85% and 70%.
+  Six survivors change no port in any of the twelve bench runs, and the
+  equivalence checker's proofs of them ended without an answer. One of
+  them, bit 0 of the search's ``score_hypothesis`` reset value, which
+  shifts out while ``score_valid`` is clear, is proved equal to the RTL by
+  induction under a relation (``make mutant-relations``). Five stay
+  survivors without a test or a proof (``runs/mutants.rst``):
+
+  - the reference generator's ``pss_word`` stuck at 1, which changes only
+    cycles with no word, where the lanes accumulate valid words alone;
+  - ingest without its FILLING state on a configuration beat, since the
+    sequencer takes READY slots only;
+  - lane 0's ``seg_start`` without reset, whose stale bits only zero the
+    partner of a product that nothing accumulates;
+  - the inverted reset of lane 1's ``last``, whose outputs nothing outside
+    the lane reads;
+  - the sequencer's ``power_busy`` set by reset, 36 busy cycles before any
+    record can be due.
+
+* DRC: each sign-off run checks 60 of the die's 300 windows. The release
+  run's draw and 25 further draws on the released GDS checked 229 of the
+  300 windows, each without a violation (``runs/drc_draws.rst``). The other
+  71 were never drawn: 69 lie over the SRAM row, where sign-off's draw
+  seldom falls, and two on the south edge. Further seeds had stopped
+  reaching new windows.
 * Sign-off's ``rtl`` check proved 6,860 of 8,054 registers' next states and
   rests the rest on 64 random runs of 20,000 cycles. Its ``equiv`` check
   proved the final netlist equal to the synthesized netlist, and ``make
-  equiv`` proved it equivalent to the RTL with scan enable held low (route-5,
-  verdict in ``tools/log_excerpts.rst``).
-* Seven mutants survive in the whole run (``runs/mutants.rst``): the
-  reference generator's ``pss_word`` stuck at 1, bit 3 of the sequencer's
-  ``pass_age``, ingest's FILLING state, the reset constant of the search's
-  ``score_hypothesis``, lane 0's reset for its ``seg_start`` and for lane
-  1's ``last``, and the reset value of the sequencer's ``power_busy``.
+  equiv`` proved it equivalent to the RTL with scan enable held low
+  (release-1, verdict in ``tools/log_excerpts.rst``).
 
 Known limitations
 -----------------
 
 * The SRAM ``fakeram_256x64`` has no layout in the kit. It is an empty cell
-  in the GDS and a black box in DRC and LVS, and its timing view is typical
-  only, so paths through it, the power (56.3 mW at TT on the workload) and
-  the IR drop (0.86% on VDD, 0.80% on VSS) are estimates (route-5, sign-off
-  ``power`` and ``ir``).
+  in the GDS and a black box in DRC and LVS, where its LEF pins stand for
+  it, and its timing view is typical only, so paths through it, the power
+  (56.3 mW at TT on the workload) and the IR drop (0.86% on VDD, 0.80% on
+  VSS) are estimates (release-1, sign-off ``power`` and ``ir``).
 * The kit has one extraction rule set, so the maximum and minimum
   parasitics are equal, and the RC spread is left to the chip's derates.
+* Hold at FF, +8.3 ps (release-1, sign-off ``slack``), is the thinnest
+  margin.
 * The timing models are written by the router's timer. OpenSTA reads the
   RE stream's inputs up to 11.8 ps less setup and 17.1 ps less hold at SS
-  than the models give (route-5, ``make model-accuracy``), which is on the
-  safe side.
+  than the models give (release-1, ``make model-accuracy``), which is on
+  the safe side.
 * The hand-off parasitics read about 7 ps more pessimistic on the worst
-  setup path than sign-off's own extraction (+15.3 against +22.5 ps on
-  route-5, ``make handoff`` and sign-off ``slack``).
+  setup path than sign-off's own extraction (+15.3 against +22.5 ps,
+  release-1, ``make handoff`` and sign-off ``slack``).
 * OpenSTA does not use the models' clock tree path groups, so the chip's
   tree must be given the insertion delay from "Integration notes".
-* Hold at FF (+8.3 ps on route-5, sign-off ``slack``) is the thinnest
-  margin.
 * Sign-off's routing check holds clock nets to the LEF's spacing, not to
-  their double-spacing rule.
+  their double-spacing rule. Leaf clock nets lie 57% on M5 to M7.
 * A boosted PSS raises the reported EVM, since one gain serves all REs (see
   the specification, "Reference sequences").
