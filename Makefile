@@ -618,7 +618,9 @@ mutant-proofs-selftest: $(MUTANT_SELFTEST_PATCH) $(RTL)
 # next state, every output agrees and the conditions hold. A relation may
 # start the proof inside a reset, which then holds rst_n low. The selftest
 # searches 8 cycles of the whole block for an output that the selftest
-# mutant changes, with no register shared.
+# mutant changes, with no register shared. Its second run shares lane 0's
+# multipliers, starts a reset with a stale segment start and must find
+# product[0] differing in the third cycle, because the operands differ.
 .PHONY: mutant-relations mutant-relations-selftest
 
 MUTANT_RELATIONS := $(BUILD)/mutant_relations
@@ -669,10 +671,22 @@ mutant-relations: $(RELATION_FILES:tests/cases/mutants/%.relation=$(MUTANT_RELAT
 	done; \
 	exit $$status
 
-mutant-relations-selftest: tests/cases/mutants/selftest/reset_rst_port_stuck_1.relation $(MUTANT_SELFTEST_PATCH) $(RTL) scripts/mutant_miter.py
+SHARE_SELFTEST_PATCH := tests/cases/mutants/lane0_seg_start_without_reset.patch
+SHARE_SELFTEST_RELATION := tests/cases/mutants/selftest/lane0_right_apart.relation
+
+mutant-relations-selftest: tests/cases/mutants/selftest/reset_rst_port_stuck_1.relation $(MUTANT_SELFTEST_PATCH) $(SHARE_SELFTEST_RELATION) $(SHARE_SELFTEST_PATCH) $(RTL) scripts/mutant_miter.py
 	$(call relation_proof,$(MUTANT_SELFTEST_PATCH),$<,$(MUTANT_RELATIONS)/selftest,--bmc 8)
 	@if [ "$$(cat $(MUTANT_RELATIONS)/selftest/status)" = differs ]; then \
 		echo "mutant-relations-selftest: the reset held on every unit changes an output: caught"; \
 	else \
 		echo "mutant-relations-selftest: $$(cat $(MUTANT_RELATIONS)/selftest/status), NOT caught"; exit 1; \
+	fi
+	$(call relation_proof,$(SHARE_SELFTEST_PATCH),$(SHARE_SELFTEST_RELATION),$(MUTANT_RELATIONS)/selftest_share,--bmc 3)
+	@folder=$(MUTANT_RELATIONS)/selftest_share; \
+	label=$$(awk '$$2 == "product[0]" { print $$1 }' $$folder/work/labels.txt); \
+	if [ "$$(cat $$folder/status)" = broken ] && [ -n "$$label" ] \
+		&& grep -q "failed assertion miter\.$$label at .* step 2$$" $$folder/run.log; then \
+		echo "mutant-relations-selftest: shared multipliers keep unequal operands apart: caught"; \
+	else \
+		echo "mutant-relations-selftest: shared multipliers: $$(cat $$folder/status), product[0] NOT caught"; exit 1; \
 	fi

@@ -91,7 +91,7 @@ def gates_to_enables(text):
     return text, len(gates)
 
 
-def read_design(role, folder, top, parameters, work):
+def read_design(role, folder, top, parameters, work, share):
     stubs = work / "stubs.v"
     stubs.write_text(STUBS)
     files = " ".join(str(f) for f in rtl_files(folder))
@@ -112,13 +112,70 @@ def read_design(role, folder, top, parameters, work):
     flat = work / f"{role}_flat.il"
     run_yosys(f"read_rtlil {gated}; rename {top} {role}; dffunmap; opt_clean; write_rtlil {flat}",
               work / f"{role}_flat.log")
-    text, registers = evert_registers(flat.read_text(), role)
+    text = flat.read_text()
+    multipliers = {}
+    if share:
+        text, multipliers = evert_multipliers(text, role)
+    text, registers = evert_registers(text, role)
     final = work / f"{role}.il"
     final.write_text(text)
     ports = work / f"{role}_ports.json"
     run_yosys(f"read_rtlil {final}; check -assert; write_json {ports}", work / f"{role}_ports.log")
     module = json.loads(ports.read_text())["modules"][role]
-    return {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}, gates
+    return ({name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()},
+            gates, multipliers)
+
+
+# MULTIPLIERS AS PORTS
+# Each $mul cell shows its operands and product as outputs and takes the
+# value that its readers see from an input, so that the miter can hand the
+# mutant the golden product wherever both cells see the same operands. A
+# cell is named by its source location and an ordinal, and its parameters
+# go with it, so only cells of exactly the same function are paired. The
+# substitution changes no value, because two such cells with equal operands
+# give equal products, and it spares the solver from proving two multipliers
+# alike bit by bit.
+def evert_multipliers(text, role):
+    head = text.index(f"module \\{role}\n")
+    tail = text.index("\nend\n", head)
+    body = text[head:tail]
+    number = max(int(n) for n in re.findall(r"^\s*wire .*?(?:input|output|inout) (\d+) ", body, re.M))
+    added = []
+    multipliers = {}
+    seen = {}
+
+    def evert(match):
+        nonlocal number
+        attributes, kind, inner = match.group(1), match.group(2), match.group(4)
+        if kind != "$mul":
+            return match.group(0)
+        pins = parse_connections(inner)
+        values = dict(re.findall(r"parameter \\(\w+) (\S+)", inner))
+        source = re.search(r'attribute \\src "([^"]*)"', attributes)
+        if source is None:
+            sys.exit(f"mutant_miter: a multiplier of the {role} design has no source location")
+        place = "_".join(re.sub(r"[^A-Za-z0-9]+", "_", Path(item).name) for item in source.group(1).split("|"))
+        seen[place] = seen.get(place, -1) + 1
+        name = f"mul.{place}.{seen[place]}"
+        multipliers[name] = {key: values[key] for key in ("A_SIGNED", "B_SIGNED", "A_WIDTH", "B_WIDTH", "Y_WIDTH")}
+        widths = [int(values[key]) for key in ("A_WIDTH", "B_WIDTH", "Y_WIDTH", "Y_WIDTH")]
+        for end, direction, width in zip(("a", "b", "y", "in"), ("output",) * 3 + ("input",), widths):
+            number += 1
+            added.append(f"  wire width {width} {direction} {number} \\{name}.{end}\n")
+        operand_a, operand_b, product = pins["\\A"], pins["\\B"], pins["\\Y"]
+        added.append(f"  connect \\{name}.a {operand_a}\n")
+        added.append(f"  connect \\{name}.b {operand_b}\n")
+        added.append(f"  connect {product} \\{name}.in\n")
+        inner = inner.replace(f"connect \\Y {product}\n", f"connect \\Y \\{name}.y\n")
+        return f"{match.group(1)}{inner}{match.group(5)}"
+
+    cell_pattern = re.compile(r"(^(?:[ \t]*attribute [^\n]*\n)*[ \t]*cell (\S+) (\S+)\n)(.*?)(^\s*end\n)", re.M | re.S)
+    body = cell_pattern.sub(evert, body)
+    wires = "".join(line for line in added if line.startswith("  wire "))
+    connections = "".join(line for line in added if not line.startswith("  wire "))
+    start = body.index("\n") + 1
+    body = body[:start] + wires + body[start:]
+    return text[:head] + body + "\n" + connections.rstrip("\n") + text[tail:], multipliers
 
 
 def evert_registers(text, role):
@@ -180,6 +237,7 @@ def main():
     parameters = []
     reset_cycles = 0
     depth = 2
+    share = False
     for line in text:
         word, _, rest = line.split("#")[0].strip().partition(" ")
         if word == "unit":
@@ -190,13 +248,21 @@ def main():
             reset_cycles = int(rest)
         elif word == "depth":
             depth = int(rest)
+        elif word == "share":
+            if rest.strip() != "multipliers":
+                sys.exit(f"mutant_miter: {args.relation} can share multipliers only")
+            share = True
     if top is None:
         sys.exit(f"mutant_miter: {args.relation} names no unit")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    golden, gates = read_design("g", args.golden, top, parameters, work)
-    mutant, _ = read_design("m", args.mutant, top, parameters, work)
+    golden, gates, multipliers = read_design("g", args.golden, top, parameters, work, share)
+    mutant, _, mutant_multipliers = read_design("m", args.mutant, top, parameters, work, share)
+    if multipliers != mutant_multipliers:
+        sys.exit("mutant_miter: the two designs have other multipliers: "
+                 + ", ".join(sorted(n for n in set(multipliers) | set(mutant_multipliers)
+                                    if multipliers.get(n) != mutant_multipliers.get(n))))
     if golden != mutant:
         sys.exit("mutant_miter: the two designs have other ports or registers: "
                  + ", ".join(sorted(n for n, _ in set(golden.items()) ^ set(mutant.items()))))
@@ -213,14 +279,15 @@ def main():
     # "differs *"), "unread NAME" leaves a port out of the comparison, and
     # "holds EXPR" states a condition over G(name) and M(name) that must hold
     # in every cycle. "starts EXPR" is a condition that the first cycle meets,
-    # such as a reset already under way.
+    # such as a reset already under way. "share multipliers" gives the
+    # mutant's multiplier the golden product when both see the same operands.
     differs, unread, holds, starts = set(), set(), [], []
     for number, line in enumerate(text, 1):
         line = line.split("#")[0].strip()
         if not line:
             continue
         word, _, rest = line.partition(" ")
-        if word in ("unit", "parameter", "reset", "depth"):
+        if word in ("unit", "parameter", "reset", "depth", "share"):
             continue
         if word == "differs":
             differs.add(rest.strip())
@@ -239,6 +306,7 @@ def main():
             sys.exit(f"mutant_miter: {name} names no port or register")
 
     state_ports = {f"{name}.{end}" for name in registers for end in "qd"}
+    state_ports |= {f"{name}.{end}" for name in multipliers for end in ("a", "b", "y", "in")}
     inputs = {n: w for n, (d, w) in golden.items() if d == "input" and n not in state_ports}
     outputs = {n: w for n, (d, w) in golden.items() if d == "output" and n not in state_ports}
     lines = ["module miter (input clk);"]
@@ -269,6 +337,12 @@ def main():
                 source = "1'b0"
             elif name.endswith(".q") and name[:-2] in registers:
                 source = escaped(role if name[:-2] in differs else "s", name[:-2])
+            elif name.endswith(".in") and name[:-3] in multipliers:
+                own = name[:-3]
+                source = escaped("g", own + ".y")
+                if role == "m":
+                    same = " && ".join(f"{escaped('m', own + end)} == {escaped('g', own + end)}" for end in (".a", ".b"))
+                    source = f"({same}) ? {source} : {escaped('m', own + '.y')}"
             elif direction == "input":
                 source = escaped("i", name)
             else:
@@ -327,7 +401,7 @@ def main():
         "prep -flatten -top miter\n\n[files]\ng.il\nm.il\nmiter.sv\n")
     print(f"mutant_miter: {top}, {len(registers)} registers, {len(differs)} of them kept apart, "
           f"{len(outputs) - len(unread)} outputs compared, {len(holds)} relations, "
-          f"{gates} clock gates as enables")
+          f"{gates} clock gates as enables, {len(multipliers)} multipliers shared")
 
 
 if __name__ == "__main__":
