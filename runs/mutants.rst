@@ -53,9 +53,11 @@ as a patch in ``tests/cases/mutants/`` for ``make mutant-proofs``, which
 asks the equivalence checker to prove the mutated RTL equal to the RTL after
 reset. The selftest (``make mutant-proofs-selftest``, a mutant that holds
 every unit in reset) ends with a difference found, as it should. Every one
-of the six proofs ends without an answer within 600 seconds, so these
-mutants stay survivors. The checker's lines are in the tools folder's log
-excerpts, under "Mutant proofs".
+of the six proofs ends without an answer within 600 seconds. The checker's
+lines are in the tools folder's log excerpts, under "Mutant proofs". Two of
+the six, the search mutant and the lane 0 mutant, are since proved equal to
+the RTL by induction under a relation (see Open). The other four stay
+survivors, without a proof.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +95,9 @@ excerpts, under "Mutant proofs".
      - ``seg_start`` keeps its bits through reset but shifts with ``valid``,
        which reset clears. A stale bit only zeroes the partner of a product
        that nothing accumulates.
-     - no answer (exit 2); by induction under a relation on lane 0, no
-       answer at 600 s (see Open)
+     - no answer (exit 2); proved by induction under a relation on lane 0
+       with its multipliers shared (``make mutant-relations``, commit
+       f3381ad, 155 s)
    * - ``rtl/ssba_lane.sv`` line 103, ``rst`` inverted for lane 1's ``last``
      - ``lane1_last_reset_inverted``
      - Lane 1's ``last`` is zero outside reset. Its ``z_last`` and
@@ -147,7 +150,15 @@ Open
   the selftest mutant with no register shared, and finds ``re_tready``,
   ``res_tvalid`` and ``res_tlast`` differing two cycles after the start
   (commit 28613ac, 2 minutes 8 seconds).
-* The other five mutants stay survivors, without a proof.
+* ``make mutant-relations-selftest`` also runs the miter with shared
+  multipliers on lane 0 for the lane 0 mutant, keeps ``right`` and
+  ``seg_start`` apart with no condition, and starts in a reset with a stale
+  segment start. It finds ``product[0]`` differing in the third cycle, as
+  it must (commit f3381ad, 17 seconds in the model checker). With the
+  golden product handed to the mutant whatever its operands, the same run
+  passes and the selftest fails, so it catches an unsound sharing (a copy
+  of the script with that change, on commit 60d8e04).
+* The other four mutants stay survivors, without a proof.
 * The ingest mutant's relation covers the whole block, starts two cycles
   into the 4-cycle reset and holds each slot state equal, or FILLING against
   FREE. It also asks the RTL, outside reset, to take only READY slots, to
@@ -156,21 +167,60 @@ Open
   (``make mutant-relations``, commit 2427c6d, 54 seconds in the model
   checker): its counterexample takes a record while the final pass's tags
   are still in flight, so the next slot is released. A condition that ties a
-  record to the end of its passes is still to be written.
-* The lane 0 mutant's relation keeps ``seg_start``, ``right`` and
-  ``product`` apart, with ``seg_start`` agreeing where ``valid`` is set,
-  ``right`` where ``valid[7]`` is set, and ``product`` wherever a slope or
-  residual sum takes it. Both the base case and the induction step then
-  have to show that two copies of the lane's products agree when their
-  operands do, and both were still in the solver when the run stopped at
-  600 seconds (``make mutant-relations``, commit 2427c6d). A proof needs a
-  relation that keeps the products shared, or a solver step that treats
-  the two multipliers as one function.
+  record to the end of its passes is still to be written. On commit
+  f3381ad the same run ends alike, after 39 seconds.
+* The lane 0 mutant passes on ``ssba_lane`` with ``LANE=0`` and every input
+  free (``make mutant-relations``, commit f3381ad, 155 seconds in the
+  model checker). Lane 0 is the only instance with ``LANE=0``, so the block
+  is equal too. The relation keeps ``seg_start``, ``right`` and ``product``
+  apart, with ``seg_start`` agreeing where ``valid`` is set, ``right`` where
+  ``valid[7]`` is set, and ``product`` wherever a slope or residual sum
+  takes it. The same relation without shared multipliers was still in the
+  solver in both the base case and the induction step at 600 seconds
+  (commit 2427c6d).
+* A relation may now say ``share multipliers``. Every multiplier cell of
+  both designs is then paired by its source location and must have the same
+  widths and signedness as its partner. The mutant's cell gives the golden
+  product when both cells see the same operands, and its own product
+  otherwise. This is sound because two such cells with equal operands give
+  equal products, so no value in the miter changes. Only the solver's work
+  does, since it no longer has to show two copies of a multiplier alike bit
+  by bit. A mutant that adds, removes or moves a multiplier stops the run
+  with an error.
 * No relation is written yet for the reference generator's ``pss_word``,
   lane 1's ``last`` or the sequencer's ``power_busy``. Each reaches further:
   the stages A4 to A9 of both lanes, every register behind lane 1's clock
   gate, and every register behind the sequencer's clock gate in the 36
   cycles after reset.
+* The ``power_busy`` mutant does not bring every register back into step.
+  Its 36 extra steps leave ``power_count`` at 36 instead of 0 and change
+  ``record_power``, ``multiplicand`` and ``multiplier``, and these stay
+  apart until the next power computation loads all four. The argument that
+  every register agrees a bounded number of cycles after reset, so that both
+  designs then run alike, is therefore not open to this mutant, and a
+  relation must let the four differ while ``power_busy`` is clear and no
+  record can be taken. On ``ssba_seq`` alone such a relation does not hold,
+  because a free slot may carry an iteration count of 0, which makes
+  ``final_step`` 0 and lets a record be ready a few cycles after reset while
+  the mutant is still busy. Free residual sums at the unit's inputs raise
+  ``residuals`` just as early. The ingest stores only counts of 1 to 4, so
+  the relation has to cover the whole block, with conditions on the slots'
+  counts and on the sums that the lanes can still deliver.
+* As a first step we searched the whole block for an output of the
+  ``power_busy`` mutant that differs in the 44 cycles from the start of a
+  4-cycle reset. Multipliers were shared, and only ``power_busy``,
+  ``power_count``, ``record_power``, ``multiplicand``, ``multiplier`` and
+  the CORDIC's ``round`` and ``done`` were kept apart (the miter script with
+  ``--bmc 44`` on the script of commit 60d8e04). The search was still on
+  its first cycle at the 600-second time-out, so it gives no result.
+* Lane 1's ``last`` mutant skips the edges of lane 1's clock gate that
+  golden ``sum_valid`` alone enables. On such an edge no addend is set, so
+  the accumulators keep their value, but every other register behind the
+  gate (the tag pipeline, the phase, the products, ``z`` and ``m``) misses
+  that shift while ``valid`` is clear. Lane 1's ``z`` goes to the
+  search and its ``m`` is lane 0's slope partner, so a relation needs each
+  stage of both lanes to agree where its valid bit is set, on the whole
+  block.
 * A proof of the ingest mutant on ``ssba_ingest`` alone ends with a
   difference, because the module's inputs may take a slot that is still
   filling, which the sequencer never does. A proof of the search mutant on
