@@ -169,6 +169,17 @@ Open
   are still in flight, so the next slot is released. A condition that ties a
   record to the end of its passes is still to be written. On commit
   f3381ad the same run ends alike, after 39 seconds.
+* The ingest relation now also asks that no record is valid and
+  ``residuals`` is short of ``iterations`` while the final pass issues or
+  its slot is released, that tags run only for the active SSB, that the
+  active SSB's slot is BUSY until its release (or READY in the cycle of
+  ``slot_take``), and that ``final_pass`` agrees with ``step`` and
+  ``final_step``. The base case passes and the induction still does not
+  close (``make mutant-relations``, commit 3e7b2fd, 65 seconds). Its
+  counterexample starts with lane 0 holding two valid last tags at
+  once, an iteration count of 0 and a ``final_step`` of 1, none of which
+  the block can reach. Conditions on the lanes' tag pipelines, on the gain
+  pipeline and on the slots' iteration counts are still to be written.
 * The lane 0 mutant passes on ``ssba_lane`` with ``LANE=0`` and every input
   free (``make mutant-relations``, commit f3381ad, 155 seconds in the
   model checker). Lane 0 is the only instance with ``LANE=0``, so the block
