@@ -53,18 +53,18 @@ Pending
 
 * Mutants: 27 of 30 and 17 of 20 are caught, above the bars of 85% and 70%.
   Six survivors change no port in any of the twelve bench runs, and the
-  equivalence checker's proofs of them ended without an answer. One of
-  them, bit 0 of the search's ``score_hypothesis`` reset value, which
-  shifts out while ``score_valid`` is clear, is proved equal to the RTL by
-  induction under a relation (``make mutant-relations``). Five stay
-  survivors without a test or a proof (``runs/mutants.rst``):
+  equivalence checker's proofs of them ended without an answer. Two are
+  proved equal to the RTL by induction under a relation (``make
+  mutant-relations``): bit 0 of the search's ``score_hypothesis`` reset
+  value, which shifts out while ``score_valid`` is clear, and lane 0's
+  ``seg_start`` without reset, whose stale bits only zero the partner of a
+  product that nothing accumulates. Four stay survivors without a test or a
+  proof (``runs/mutants.rst``):
 
   - the reference generator's ``pss_word`` stuck at 1, which changes only
     cycles with no word, where the lanes accumulate valid words alone;
   - ingest without its FILLING state on a configuration beat, since the
     sequencer takes READY slots only;
-  - lane 0's ``seg_start`` without reset, whose stale bits only zero the
-    partner of a product that nothing accumulates;
   - the inverted reset of lane 1's ``last``, whose outputs nothing outside
     the lane reads;
   - the sequencer's ``power_busy`` set by reset, 36 busy cycles before any

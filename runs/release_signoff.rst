@@ -122,7 +122,8 @@ What the run leaves open
   paths that touch it, power and IR drop are estimates.
 * The ``rtl`` check rests 1,194 of 24,829 compare points on 64 random runs
   of 20,000 cycles.
-* The six mutant survivors had no test or proof at the release. One, the
-  search's ``score_hypothesis`` reset, has since been proved equal to the
-  RTL by induction (``runs/mutants.rst``).
+* The six mutant survivors had no test or proof at the release. Two, the
+  search's ``score_hypothesis`` reset and lane 0's ``seg_start`` without
+  reset, have since been proved equal to the RTL by induction
+  (``runs/mutants.rst``).
 * Hold at FF (+8.3 ps) is the thinnest margin.
