@@ -1,0 +1,1 @@
+include = "signoff/ssba.limits.toml"
