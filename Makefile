@@ -154,20 +154,23 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 
 # VIEWS FOR THE CHIP
 # A Liberty timing model a corner, each written in a session of its own,
-# and the LEF abstract with the slow one.
+# and the LEF abstract with the slow one. VIEW_ODB and VIEWS name the
+# layout and the folder of its views, so that an ECO's layout gets the same.
+VIEW_ODB ?= $(BUILD)/5_3_leakage.odb
+VIEWS ?= $(BUILD)/final
 MODEL_CORNERS := slow typ fast
 MODEL_SDC := constraints/$(DESIGN)_model.sdc
 
-$(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/5_3_leakage.odb flow/abstract.tcl $(MODEL_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_ODB) flow/abstract.tcl $(MODEL_SDC)
 	@mkdir -p $(@D) $(LOGS)
 	@echo "layout: flow/abstract.tcl, corner $*, log in $(LOGS)/7_abstract_$*.log"
 	@IN=$< OUT=$@ CORNER=$* $(LAYOUT_ENV) $(call layout,flow/abstract.tcl) > $(LOGS)/7_abstract_$*.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/7_abstract_$*.log; exit 1; }
 	@test -s $@
 
-$(BUILD)/final/$(DESIGN)_slow.lib: LAYOUT_ENV += LEF=$(BUILD)/final/$(DESIGN).lef
+$(VIEWS)/$(DESIGN)_slow.lib: LAYOUT_ENV += LEF=$(VIEWS)/$(DESIGN).lef
 
-abstract: $(addprefix $(BUILD)/final/$(DESIGN)_,$(addsuffix .lib,$(MODEL_CORNERS)))
+abstract: $(addprefix $(VIEWS)/$(DESIGN)_,$(addsuffix .lib,$(MODEL_CORNERS)))
 
 # INSERTION DELAY
 # Every flop and SRAM clock pin at SS, on the extracted routes. The selftest
@@ -243,7 +246,8 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
-# netlist and layout; the target fails if either fails. SIGNOFF_ARGS passes
+# netlist and layout, then the same for the record-number ECO on that
+# layout; the target fails if any of them fails. SIGNOFF_ARGS passes
 # options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 FINAL_NETLIST := $(BUILD)/5_3_leakage.v
@@ -251,7 +255,9 @@ FINAL_NETLIST := $(BUILD)/5_3_leakage.v
 signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(FINAL_NETLIST)
 	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) && status=0 || status=$$?; \
 	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
-		VT_INPUT=$(BUILD)/final/$(DESIGN).def && exit $$status
+		VT_INPUT=$(BUILD)/final/$(DESIGN).def || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 own-checks: scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
 	vt-mix vt-mix-selftest insertion insertion-selftest floorplan-check clock-layers
@@ -264,7 +270,8 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Model checks, the sign-off groups that need only the sources, the flow
 # through placement with its checks, equivalence of the placed netlist, the
-# early sign-off on the placed layout, and the floorplan and scan targets.
+# early sign-off on the placed layout, and the floorplan and scan targets;
+# then the ECO's model checks, source groups and wrap bench on its copy.
 .PHONY: ci model-test bench-signoff floorplan-check ir-estimate clock-layers
 
 model-test:
@@ -276,7 +283,8 @@ bench-signoff:
 floorplan-check: $(BUILD)/4_place.def $(BUILD)/1_synth.v
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(BUILD)/1_synth.v --selftest
 
-ci: model-test bench-signoff ci-flow equiv early floorplan-check
+ci: model-test bench-signoff ci-flow equiv early floorplan-check \
+	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest
 
 # OWN CHECKS
 # Scan shift through every chain of a stitched netlist, the four-state reset
@@ -423,7 +431,7 @@ ir-estimate: $(IR_INPUT)
 # by the open tools that load them there.
 .PHONY: handoff handoff-selftest model-accuracy
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v _slow.lib _typ.lib _fast.lib _max.spef _min.spef)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc
 
@@ -440,47 +448,47 @@ rc_corner = $(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,typ))
 # PARASITICS
 # One extraction an RC corner, each in a session of its own, and each timing
 # model reads the parasitics of its own corner.
-.PRECIOUS: $(BUILD)/final/$(DESIGN)_%.spef.stamp
+.PRECIOUS: $(VIEWS)/$(DESIGN)_%.spef.stamp
 
-$(BUILD)/final/$(DESIGN)_%.spef.stamp: $(BUILD)/5_3_leakage.odb FORCE
+$(VIEWS)/$(DESIGN)_%.spef.stamp: $(VIEW_ODB) FORCE
 	$(call stamp,$< flow/settings.tcl flow/extract.tcl,$* $(LAYOUT_SETTINGS))
 
-$(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN)_%.spef.stamp
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.spef.stamp
 	@mkdir -p $(LOGS)
 	@echo "layout: flow/extract.tcl, RC corner $*, log in $(LOGS)/7_extract_$*.log"
-	@IN=$(BUILD)/5_3_leakage.odb OUT=$@ RC_CORNER=$* $(LAYOUT_ENV) $(call layout,flow/extract.tcl) \
+	@IN=$(VIEW_ODB) OUT=$@ RC_CORNER=$* $(LAYOUT_ENV) $(call layout,flow/extract.tcl) \
 		> $(LOGS)/7_extract_$*.log 2>&1 || { tail -n 40 $(LOGS)/7_extract_$*.log; exit 1; }
 	@test -s $@
 
 $(foreach corner,$(MODEL_CORNERS),$(eval \
-$(BUILD)/final/$(DESIGN)_$(corner).lib: $(BUILD)/final/$(DESIGN)_$(call rc_corner,$(corner)).spef))
+$(VIEWS)/$(DESIGN)_$(corner).lib: $(VIEWS)/$(DESIGN)_$(call rc_corner,$(corner)).spef))
 $(foreach corner,$(MODEL_CORNERS),$(eval \
-$(BUILD)/final/$(DESIGN)_$(corner).lib: LAYOUT_ENV += SPEF=$(BUILD)/final/$(DESIGN)_$(call rc_corner,$(corner)).spef))
+$(VIEWS)/$(DESIGN)_$(corner).lib: LAYOUT_ENV += SPEF=$(VIEWS)/$(DESIGN)_$(call rc_corner,$(corner)).spef))
 
 # CONSTRAINTS FOR THE CHIP
 # constraints/ssba_chip.sdc with the register that sign-off's port budgets
 # count from on this layout written in by name.
-$(BUILD)/7_chip_sdc.stamp: $(BUILD)/5_3_leakage.odb FORCE
+$(VIEWS)/7_chip_sdc.stamp: $(VIEW_ODB) FORCE
 	$(call stamp,$< flow/settings.tcl flow/chip_sdc.tcl constraints/$(DESIGN)_chip.sdc $(SDC),$(LAYOUT_SETTINGS))
 
-$(HANDOFF)/$(DESIGN).sdc: $(BUILD)/7_chip_sdc.stamp $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef
+$(HANDOFF)/$(DESIGN).sdc: $(VIEWS)/7_chip_sdc.stamp $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef
 	@mkdir -p $(LOGS)
 	@echo "layout: flow/chip_sdc.tcl, log in $(LOGS)/7_chip_sdc.log"
-	@IN=$(BUILD)/5_3_leakage.odb OUT=$@ TEMPLATE=constraints/$(DESIGN)_chip.sdc \
-		SPEF_MAX=$(BUILD)/final/$(DESIGN)_max.spef SPEF_MIN=$(BUILD)/final/$(DESIGN)_min.spef \
+	@IN=$(VIEW_ODB) OUT=$@ TEMPLATE=constraints/$(DESIGN)_chip.sdc \
+		SPEF_MAX=$(VIEWS)/$(DESIGN)_max.spef SPEF_MIN=$(VIEWS)/$(DESIGN)_min.spef \
 		$(LAYOUT_ENV) $(call layout,flow/chip_sdc.tcl) > $(LOGS)/7_chip_sdc.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/7_chip_sdc.log; exit 1; }
 	@grep '^chip_sdc: ' $(LOGS)/7_chip_sdc.log
 
 # COLLECTION
-$(HANDOFF_COPIES): $(HANDOFF)/%: $(BUILD)/final/%
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The abstract is written beside the slow model.
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN)_slow.lib
+$(HANDOFF)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).lef $@
+	cp $(VIEWS)/$(DESIGN).lef $@
 
 # READ-BACK
 # The timer reads the netlist with each parasitics file, the constraints in
@@ -500,7 +508,7 @@ handoff: $(HANDOFF_VIEWS)
 # A copy of the views with an abstract pin renamed, a model pin turned
 # round, and constraints that name a port that does not exist. Each must be
 # caught.
-BROKEN := $(BUILD)/handoff_broken
+BROKEN ?= $(BUILD)/handoff_broken
 
 handoff-selftest: $(HANDOFF_VIEWS)
 	@rm -rf $(BROKEN) && mkdir -p $(BROKEN) $(LOGS)
@@ -529,24 +537,24 @@ handoff-selftest: $(HANDOFF_VIEWS)
 # models against the block's own timing on the same views and conditions,
 # read by OpenSTA and by the router's timer, and the clock insertion delay.
 # A report, with no limit.
-ACCURACY := $(BUILD)/accuracy
+ACCURACY ?= $(BUILD)/accuracy
 PORT_TIMING_ENV = DESIGN=$(DESIGN) WORK=$(ACCURACY) LIBS="$(call corner_libs,$(call kit_corner,$*))"
 
-$(ACCURACY)/%_opensta.log: $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef scripts/port_timing.tcl
+$(ACCURACY)/%_opensta.log: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef scripts/port_timing.tcl
 	@mkdir -p $(@D)
 	@echo "model-accuracy: block, $* corner, OpenSTA"
-	@VIEW=block NETLIST=$< SPEF=$(BUILD)/final/$(DESIGN)_$(call rc_corner,$*).spef $(PORT_TIMING_ENV) \
+	@VIEW=block NETLIST=$< SPEF=$(VIEWS)/$(DESIGN)_$(call rc_corner,$*).spef $(PORT_TIMING_ENV) \
 		sta -no_init -no_splash -exit scripts/port_timing.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	@mv $@.new $@
 
-$(ACCURACY)/%_router.log: $(BUILD)/5_3_leakage.odb $(BUILD)/final/$(DESIGN)_max.spef $(BUILD)/final/$(DESIGN)_min.spef scripts/port_timing.tcl
+$(ACCURACY)/%_router.log: $(VIEW_ODB) $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef scripts/port_timing.tcl
 	@mkdir -p $(@D)
 	@echo "model-accuracy: block, $* corner, the router's timer"
-	@VIEW=block DATABASE=$< SPEF=$(BUILD)/final/$(DESIGN)_$(call rc_corner,$*).spef $(PORT_TIMING_ENV) \
+	@VIEW=block DATABASE=$< SPEF=$(VIEWS)/$(DESIGN)_$(call rc_corner,$*).spef $(PORT_TIMING_ENV) \
 		$(call layout,scripts/port_timing.tcl) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	@mv $@.new $@
 
-$(ACCURACY)/%_model.log: $(BUILD)/final/$(DESIGN)_%.lib scripts/port_timing.tcl
+$(ACCURACY)/%_model.log: $(VIEWS)/$(DESIGN)_%.lib scripts/port_timing.tcl
 	@mkdir -p $(@D)
 	@echo "model-accuracy: model $(notdir $<)"
 	@VIEW=model MODEL=$< $(PORT_TIMING_ENV) sta -no_init -no_splash -exit scripts/port_timing.tcl > $@.new 2>&1 \
@@ -554,8 +562,8 @@ $(ACCURACY)/%_model.log: $(BUILD)/final/$(DESIGN)_%.lib scripts/port_timing.tcl
 	@mv $@.new $@
 
 model-accuracy: $(foreach corner,slow fast,$(addprefix $(ACCURACY)/$(corner)_,opensta.log router.log model.log)) scripts/model_accuracy.py
-	@python3 scripts/model_accuracy.py $(ACCURACY) --corner slow $(BUILD)/final/$(DESIGN)_slow.lib \
-		--corner fast $(BUILD)/final/$(DESIGN)_fast.lib | tee $(LOGS)/model_accuracy.log
+	@python3 scripts/model_accuracy.py $(ACCURACY) --corner slow $(VIEWS)/$(DESIGN)_slow.lib \
+		--corner fast $(VIEWS)/$(DESIGN)_fast.lib | tee $(LOGS)/model_accuracy.log
 
 # MUTANT PROOFS
 # Each patch in tests/cases/mutants/ is a survivor of the mutant check that
@@ -690,3 +698,4 @@ mutant-relations-selftest: tests/cases/mutants/selftest/reset_rst_port_stuck_1.r
 	else \
 		echo "mutant-relations-selftest: shared multipliers: $$(cat $$folder/status), product[0] NOT caught"; exit 1; \
 	fi
+include eco/eco1.mk

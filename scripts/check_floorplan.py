@@ -21,6 +21,7 @@ SRAM_COUNT = 8
 STREAM_PIN_LAYERS = {"M4", "M6"}
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_COUNT = 8
+ADDED_FLOPS = 0                     # flops that an ECO joined to one chain
 
 SETTINGS = [
     "tech_lef", "cell_lefs", "macro_lefs", "site", "die_margin_sites", "die_margin_rows",
@@ -340,7 +341,11 @@ def check(design, settings, macros, sites, netlist, chains_required):
     missing = flops - seen
     if missing:
         failures.append("chains: %d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
-    if lengths and max(lengths) - min(lengths) > max(1, 0.01 * sum(lengths) / len(lengths)):
+    # An ECO's flops lengthen one chain, which is balanced without them.
+    balanced = sorted(lengths)
+    if balanced:
+        balanced[-1] -= ADDED_FLOPS
+    if balanced and max(balanced) - min(balanced) > max(1, 0.01 * sum(balanced) / len(balanced)):
         failures.append("chains: unbalanced, %s flops" % lengths)
     notes.append("chains of %s flops" % " ".join(str(length) for length in lengths))
     return failures, notes
@@ -432,7 +437,10 @@ def main():
     parser.add_argument("--settings", default=os.path.join(REPO, "flow/settings.tcl"))
     parser.add_argument("--no-chains", action="store_true", help="accept a layout whose chains are not stitched yet")
     parser.add_argument("--selftest", action="store_true", help="also show that corrupted copies of the DEF fail")
+    parser.add_argument("--added-flops", type=int, default=0, help="flops that an ECO joined to one chain")
     args = parser.parse_args()
+    global ADDED_FLOPS
+    ADDED_FLOPS = args.added_flops
 
     for path in (args.def_path, args.netlist, args.settings):
         if not os.path.exists(path):
