@@ -235,3 +235,87 @@ their test function in ``model/test_model.py``.
      - serious
      - The carry is a zero-extended bit.
      - bench ``test=search`` bit-exact
+
+Record-number ECO
+-----------------
+
+The record-number ECO of release 1.1 was reviewed in the same way by one
+reviewer with no part in its plan, who had the requirements, the plan, the
+released specification and the report unit. The ECO was worked through
+operation, resets and scan, and through the timing, clock and frozen-check
+budgets. With the counter on the ungated clock the numbering held under
+back-pressure, waiting records, dropped SSBs and a reset mid-record. Each
+finding below has its fix in the ECO's patches and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the counter behind the record gate, which gives an edge only at
+       reset or a record take, a plain workload takes record 0 and sends its
+       last beat five cycles later, while the next take is about 1,600
+       cycles away. The counter sees no edge and record 1 carries 0. Runs
+       with back-pressure, where a take meets the transfer, pass.
+     - serious
+     - The counter is on the ungated clock ``clk``, and the gated option is
+       dropped.
+     - the bench's own record-number check in every record of every run,
+       ``test=workload`` with ``res_tready`` high among them, run by
+       sign-off ``bench`` on ``ssba_eco1``; the patched bench fails
+       ``test=workload`` on an RTL copy with the counter behind the record
+       gate
+   * - E2
+     - Sixteen new sinks on the report unit's leaf add 50 to 80% to its load
+       (estimate) and delay every frozen sink on it by about 10 to 20 ps at
+       SS and 5 to 10 ps at FF. A hold path into that leaf at +8.3 ps goes
+       negative, the ``res_`` port registers launch late and leave the
+       30 ps window, and the frozen cells cannot be repaired.
+     - serious
+     - A new SLVT leaf buffer in a filler gap drives the new flops, with its
+       input on the parent net of the report unit's leaf. The clock wires
+       are routed on M5 to M7 with the clock rule, in a session that loads
+       no timing views.
+     - sign-off ``slack`` at SS and FF on ``ssba_eco1``; hold, port-register
+       window and insertion of the leaves next to the ECO, before and after,
+       in ``runs/eco1.rst`` (``make eco-report``)
+   * - E3
+     - A wrap over 65,536 records takes about 25 million cycles at N = 1 in
+       every bench run. A force on the RTL counter matches nothing in the
+       netlists, whose flops carry other names, so a netlist run expects
+       65,530 and fails at its first record.
+     - serious
+     - The wrap is tested on the RTL alone from a forced start near 65,535,
+       with the reason written in the bench. Netlist runs check an ordinary
+       record sequence, and equivalence carries the wrap to the netlists.
+     - ``tb/ssba_record_wrap_tb.sv`` on the patched RTL
+       (``make record-wrap``), shown by ``make record-wrap-selftest`` to
+       fail a saturating counter; sign-off ``equiv`` and ``rtl`` on
+       ``ssba_eco1``
+   * - E4
+     - Joining the 16 flops to a chain reconnects the scan input of the
+       flop that follows them (or the ``scan_out`` driver), a frozen cell
+       outside the changed cone. The shortest chain can run at the far west
+       end, so the scan nets would cross about 150 um of the lane band.
+     - minor
+     - The flops join the chain that passes the report registers. The edit
+       script names the reconnected pin and the scan, ``scan_en`` and clock
+       nets, and the bound on rerouted nets counts them.
+     - own scan shift through every chain of the ECO netlist
+       (``make eco-own-checks``); the edit log names the reconnected scan
+       pin; sign-off ``frozen`` figures against the ECO's goals
+       (``nets_rerouted``)
+   * - E5
+     - A reroute on M1 to M7 leaves the floorplan's signal layers (M2 to
+       M7, which the CI floorplan check holds the router to) and puts ECO
+       wires among the M1 rails and pins.
+     - minor
+     - Signals reroute on M2 to M7 and the new clock wires on M5 to M7 with
+       the clock rule.
+     - floorplan check on the ECO's layout (``make eco-own-checks``);
+       sign-off ``routing`` on ``ssba_eco1``

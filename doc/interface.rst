@@ -86,7 +86,7 @@ beat    bits       field
                    2^24 / 2 pi, two's complement
 3       [47:24]    frequency correction nu, radians per symbol times
                    2^24 / 2 pi, two's complement
-3       [63:48]    0
+3       [63:48]    record number (release 1.1; release 1.0 sent 0)
 ======  =========  ======================================================
 
 The EVM is sqrt(E/P). tau and nu are the phase slopes that the block
@@ -95,6 +95,12 @@ per symbol give tau = 2^24 dt df and nu = 2^24 f T_s, with df the subcarrier
 spacing and T_s the symbol period including the cyclic prefix. At N = 1 the
 EVM is measured before any correction (tau = nu = 0 in the residual pass),
 so it includes the timing and frequency error.
+
+The record number is 0 in the first record after reset and one more in each
+later record, wrapping from 65,535 to 0. It advances on the transfer of a
+record's last beat (``res_tvalid``, ``res_tready`` and ``res_tlast`` high),
+so it counts records sent, and an SSB dropped at ingest takes no number.
+Back-pressure and reset are in the table below.
 
 ``res_tvalid``, ``res_tdata`` and ``res_tlast`` come from registers. A beat
 is held until ``res_tready`` takes it. ``res_tready`` may stay low for any
@@ -130,10 +136,18 @@ iteration count 0, or 5 to 7           taken as 1, or as 4; the record reports i
 ``res_tready`` low for long            records wait in order: one in the report
                                        buffer, one in the sequencer and four SSBs in
                                        the slots; then ``re_tready`` falls
+record waiting under back-pressure     it keeps its record number, which advances only
+                                       when its last beat is taken; the next record
+                                       carries one more
 reset mid-SSB                          the SSB is lost; every slot is free after reset
 reset mid-record                       the record is cut off and lost; ``res_tvalid``
                                        falls at the second edge after ``rst_n`` is
                                        sampled low
+last beat's transfer meets a reset     the reset wins and clears the record number,
+                                       whether or not the last beat was taken before
+                                       ``res_tvalid`` fell; a record cut off by the
+                                       reset does not count, and the first record after
+                                       reset carries 0
 first cycle after reset                ``re_tready`` is set by the second edge after
                                        ``rst_n`` is sampled high; a beat offered then
                                        is taken normally
@@ -150,8 +164,9 @@ Reset
 
 ``rst_n`` must be held low for at least 4 cycles. The derivation is in the
 specification, section "Clock, reset and test". A reset clears every slot,
-the ingest, the passes and the report, and the drop count. It does not clear
-the SRAM contents, which are rewritten before they are read.
+the ingest, the passes and the report, the drop count and the record
+number. It does not clear the SRAM contents, which are rewritten before they
+are read.
 
 Registers
 ---------

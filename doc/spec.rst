@@ -303,6 +303,22 @@ The record carries E and P of residual pass N, the gain g_N, the index, and
 tau_(N+1) and nu_(N+1), the estimate after the last fit pass. With N = 1 the
 EVM covers PSS and SSS only.
 
+Record number
+-------------
+
+As of release 1.1, bits [63:48] of the record's beat 3 carry a 16-bit record
+number, where release 1.0 sent zeros. The number is 0 in the first record
+after reset and one more in each later record, wrapping from 65,535 to 0, so
+the host can find a record that was lost or repeated between the block and
+memory. The counter ``u_report.record_number`` advances on the transfer of a
+record's last beat (``res_tvalid``, ``res_tready`` and ``res_tlast`` high). A
+reset clears it, and a record cut off by reset does not count.
+
+The counter runs on the ungated clock ``clk`` and is reset by the report
+unit's reset leaf. It must not sit behind the record gate, because that gate
+gives an edge only at reset or a record take, which in a plain workload comes
+long after the last beat's transfer.
+
 Gain
 ----
 
