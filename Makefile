@@ -229,15 +229,20 @@ ci-flow: $(BUILD)/4_place.v
 EQUIVALENCE := $(BUILD)/equivalence
 EQUIVALENCE_NETLIST ?= $(BUILD)/4_place.v
 
+# $(call equivalence_check,NETLIST,FOLDER,SYNTHESIS_STAGES,LOG) against $(RTL)
+define equivalence_check
+	@rm -rf $(2)
+	@mkdir -p $(2)/in $(dir $(4))
+	@echo "equivalence: $(1) against the RTL, log in $(4)"
+	@$(call reference,$(2)/in/ref.v) > $(4) 2>&1 || { cat $(4); exit 1; }
+	@python3 tools/strip_ports.py $(DESIGN) $(1) $(2)/in/net.v scan_out
+	@cp -r $(3) $(2)/in/stages
+	@$(call equivalence_job,$(2))
+	@$(call equivalence,$(2)) 2>&1 | tee -a $(abspath $(4))
+endef
+
 equiv: $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v
-	@rm -rf $(EQUIVALENCE)
-	@mkdir -p $(EQUIVALENCE)/in $(LOGS)
-	@echo "equivalence: $(EQUIVALENCE_NETLIST) against the RTL, log in $(LOGS)/equivalence.log"
-	@$(call reference,$(EQUIVALENCE)/in/ref.v) > $(LOGS)/equivalence.log 2>&1 || { cat $(LOGS)/equivalence.log; exit 1; }
-	@python3 tools/strip_ports.py $(DESIGN) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE)/in/net.v scan_out
-	@cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/in/stages
-	@$(call equivalence_job,$(EQUIVALENCE))
-	@$(call equivalence,$(EQUIVALENCE)) 2>&1 | tee -a $(abspath $(LOGS))/equivalence.log
+	$(call equivalence_check,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE),$(BUILD)/synth/stages,$(LOGS)/equivalence.log)
 
 # SIGN-OFF
 EARLY_INPUT ?= $(BUILD)/4_place.def
@@ -372,8 +377,10 @@ define reset_check
 	exit $$status
 endef
 
+RESET_RTL ?= $(RTL)
+
 reset-sim:
-	$(call reset_check,$(RTL),rtl)
+	$(call reset_check,$(RESET_RTL),rtl)
 
 reset-sim-netlist: $(RESET_NETLIST)
 	@$(call simulation_copy,$<,$(SIMULATION)/reset_$(RESET_NAME)/netlist.v)
@@ -386,7 +393,7 @@ reset-sim-selftest:
 	@status=0; \
 	for fault in reset_cycles=0 watch_data; do \
 		log=$(LOGS)/reset_sim_selftest_$${fault%%=*}.log; \
-		if $(call reset_run,$(RTL),+$$fault,$$log); then \
+		if $(call reset_run,$(RESET_RTL),+$$fault,$$log); then \
 			echo "reset-sim-selftest: +$$fault: NOT caught"; status=1; \
 		elif grep -q 'reset: FAIL' $$log; then \
 			grep -m 3 -E '^reset: ' $$log; grep 'reset: FAIL' $$log; \

@@ -147,7 +147,7 @@ record-wrap-selftest: $(ECO_SRC)/ready
 # floorplan check is told; its selftest shows the same chains fail without.
 ECO_NETLIST := $(ECO_BUILD)/final/$(DESIGN).v
 ECO_DEF := $(ECO_BUILD)/final/$(DESIGN).def
-ECO_CHECK_VARS = LOGS=$(ECO_LOGS) SIMULATION=$(ECO_BUILD)/simulation RTL="$(ECO_RTL)" \
+ECO_CHECK_VARS = LOGS=$(ECO_LOGS) SIMULATION=$(ECO_BUILD)/simulation RESET_RTL="$(ECO_RTL)" \
 	SCAN_NETLIST=$(ECO_NETLIST) RESET_NETLIST=$(ECO_NETLIST) VT_INPUT=$(ECO_DEF) INSERTION_INPUT=$(ECO_BUILD)/6_3_timing.odb
 ECO_CHAIN_FLOPS := 16
 
@@ -182,6 +182,16 @@ $(ECO_BUILD)/reports/eco_after.tsv: $(ECO_BUILD)/6_3_timing.odb eco/record_numbe
 	@mkdir -p $(@D) $(ECO_LOGS)
 	@IN=$< SPEF=$(ECO_BUILD)/6_3_timing.spef OUT=$@ $(LAYOUT_ENV) $(call layout,eco/record_number_report.tcl) \
 		> $(ECO_LOGS)/eco_report_after.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_report_after.log; exit 1; }
+
+# EQUIVALENCE OF THE ECO
+# The ECO's netlist against the patched RTL. The target has no file
+# prerequisites, so that the patched RTL reaches no stamp of release-1.
+.PHONY: eco-equiv
+
+eco-equiv: RTL := $(ECO_RTL)
+eco-equiv:
+	@test -s $(ECO_NETLIST) || { echo "eco-equiv: $(ECO_NETLIST) is missing (make eco-final)"; exit 1; }
+	$(call equivalence_check,$(ECO_NETLIST),$(ECO_BUILD)/equivalence,$(ECO_BUILD)/synth/stages,$(ECO_LOGS)/equivalence.log)
 
 # HAND-OFF VIEWS OF THE ECO
 # The release's view rules, pointed at the ECO's layout and folders.
