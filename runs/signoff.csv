@@ -12,3 +12,16 @@ ssba,setup_slack_ns,0.02249
 ssba,synth_cells,62823
 ssba,timed_endpoints,33528
 ssba,wire_length_um,357620
+ssba_eco1,bench_ssb_cycles,1647
+ssba_eco1,cell_area_um2,9492.31
+ssba_eco1,core_area_um2,17595.1
+ssba_eco1,die_area_um2,27437.8
+ssba_eco1,excepted_endpoints,0
+ssba_eco1,exceptions,2
+ssba_eco1,hold_slack_ns,0.008274
+ssba_eco1,period_ns,0.941
+ssba_eco1,power_mw,56.362
+ssba_eco1,setup_slack_ns,0.021724
+ssba_eco1,synth_cells,63341
+ssba_eco1,timed_endpoints,33592
+ssba_eco1,wire_length_um,358651
