@@ -171,7 +171,8 @@ eco-floorplan-check: $(ECO_DEF) $(ECO_BUILD)/1_synth.v
 
 # Before and after: release-1 with its own parasitics, the ECO with its own
 eco-report: $(ECO_BUILD)/reports/eco_before.tsv $(ECO_BUILD)/reports/eco_after.tsv
-	@paste $^ | awk -F '\t' '{ print }'
+	@echo "eco-report: release-1"; cat $(ECO_BUILD)/reports/eco_before.tsv
+	@echo "eco-report: the ECO"; cat $(ECO_BUILD)/reports/eco_after.tsv
 
 $(ECO_BUILD)/reports/eco_before.tsv: $(ECO_START) eco/record_number_report.tcl
 	@mkdir -p $(@D) $(ECO_LOGS)
