@@ -19,6 +19,29 @@ release-1's database, and their logs are ``build/ssba/logs/handoff.log``,
 model-accuracy`` print tables that can be pasted here when the layout
 changes.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the record number in beat 3 bits [63:48] of each record
+("SSB beam analyzer interface", "Record") by an ECO on release-1's layout.
+Its views have the same names and lie in ``build/ssba_eco1/handoff/``
+(``make handoff`` builds both sets). The ports, pins, outline, supply pins,
+clock tree above the report unit's leaves and modes are those of release
+1.0, so the sections below hold for release 1.1 with these changes, from
+run eco1-1 (``runs/eco1.rst``):
+
+* ``res_tready`` also feeds the record counter. Its models ask 221.1 ps of
+  setup at SS and 86.4 ps at FF (182.2 and 65.8 ps in release 1.0), and
+  give 46.0 and 51.0 ps of hold (61.3 and 58.0 ps). The 470 ps input delay
+  of the specification still holds with 21.7 ps of slack at SS (sign-off
+  ``slack``).
+* Every other port's model figure moved by at most 1.0 ps, and the clock
+  insertion by at most 0.1 ps (``make eco-model-accuracy``).
+* Chain 2 holds 1,023 flops, and the block 8,070 scan flops (``make
+  eco-own-checks``).
+* Power on the workload is 56.4 mW at TT (estimate), and the IR drop is
+  unchanged (sign-off ``power`` and ``ir``).
+
 Views
 -----
 

@@ -1,7 +1,75 @@
 Release notes
 =============
 
-Release 1.0 of ``ssba`` is tag ``v1.0``, commit d040581: the two-lane SSB
+Release 1.1
+-----------
+
+Release 1.1 of ``ssba`` is commit 196bea4: release 1.0 with the
+record-number ECO. Beat 3 bits [63:48] of every record, zero in release 1.0,
+carry a 16-bit record number, 0 in the first record after reset and one more
+in each later record, wrapping from 65,535 to 0, so that the host can find
+a record that was lost or repeated between the block and memory. No port,
+pin, clock or mode changes. The rule is given in the specification, "Record
+number", and in "SSB beam analyzer interface", "Record".
+
+Release 1.0's RTL, bench, model, cases and flow scripts stay as they were,
+and ``make`` still rebuilds release-1's database. The RTL change and the
+test change are patches in ``eco/``, applied by make to a copy under
+``build/ssba_eco1/src``, whose cases are generated there. Three layout
+scripts in ``eco/`` take release-1's final database, add 121 cells (16
+scan flops, their counter and the beat-3 gates, and a clock leaf of their
+own on the parent of the report unit's leaf) into fill and decap gaps,
+join the flops to the chain that passes the report registers, reroute the
+changed nets on M2 to M7 (the clock leaf on M5 to M7 with its rule) and
+repair the new cells alone. ``runs/eco1.rst`` gives the change cell by
+cell, with the figures before and after.
+
+The release run release-1.1 ended in **SIGNOFF PASS** for ``ssba`` and for
+``ssba_eco1`` under ``--release``, nothing open. ``make signoff
+SIGNOFF_ARGS="--release -j 8"`` on commit 196bea4, from an empty
+``build/`` in a worktree of the project's checkout, rebuilt release-1
+(final DEF equal to release-1's) and signed it off with 29 checks, then
+built the ECO (final DEF equal to eco1-1's) and signed it off with 30
+checks, ``lock``, ``goals``, ``frozen`` and ``record`` among them. Setup is
++21.7 ps at SS and +227.3 ps at FF, hold +8.3 ps at FF and +27.0 ps at SS,
+1,647 cycles per SSB, 56.4 mW at TT (estimate). No release-1 cell moved,
+was removed or was resized, 121 cells were added and 163 nets rerouted. The
+project's own checks passed on both netlists in the same ``make``.
+``signoff/pending`` is empty.
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 1.1's views in ``build/ssba_eco1/handoff/``
+beside release 1.0's, with the same names and the same read-back. On
+eco1-1's layout all 9 views read back, ``make handoff-selftest`` caught its
+three faults, and ``make model-accuracy`` gave the table of "Integration
+notes" within 0.5 ps but for ``res_tready``, whose models now ask 221.1 ps
+of setup at SS (182.2 ps in release 1.0) and 86.4 ps at FF (65.8 ps), and
+give 46.0 ps and 51.0 ps of hold (61.3 and 58.0 ps), because it also feeds
+the new counter. The hand-off parasitics read +15.3 ps of setup at SS where
+sign-off read +21.7 ps (eco1-1, ``make handoff`` and sign-off ``slack``).
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Release 1.0's open items below stand for release 1.1 too. The mutant
+  draw on the patched RTL has the same six survivors.
+* The record number's wrap from 65,535 to 0 is simulated on the RTL alone
+  (``make record-wrap``). The netlists rest on sign-off's ``equiv`` and
+  ``rtl`` and on ``make eco-equiv`` for it.
+* Three bench cases are thin: ``test=reset_pass`` only sees number 0, no run
+  holds ``res_tready`` low on a last beat for long, and no run puts a reset
+  on the edge of a last beat's transfer (``runs/eco1.rst``).
+* Chain 2 holds 1,023 flops, 16 more than the longest chain of release 1.0.
+  The floorplan check allows exactly those 16.
+* The ECO's GDS had sign-off's one DRC draw of 60 windows. Release 1.0's
+  further draws were not repeated on it.
+
+Release 1.0
+-----------
+
+Release 1.0 of ``ssba`` is commit d040581: the two-lane SSB
 beam analyzer, a flat hard macro of 195.426 x 140.400 um in ASAP7 at
 941 ps. The release run release-1 rebuilt it from that commit's sources and
 signed it off. Its design is the RTL of commit 23db365 (the second freeze)
@@ -11,7 +79,7 @@ documents, run records and proofs, and leave the RTL, the bench, the
 constraints, the flow and the sign-off configuration as they were.
 
 Views
------
+~~~~~
 
 ``make handoff`` builds the views into ``build/ssba/handoff/`` and reads
 each back. "Integration notes" describes them and how the chip uses them.
@@ -32,7 +100,7 @@ model-accuracy`` gave the figures of "Integration notes", "Timing model
 accuracy".
 
 Sign-off
---------
+~~~~~~~~
 
 The release run ended in **SIGNOFF PASS** under ``--release``: 29 checks
 passed and none open, ``lock``, ``goals`` and ``record`` among them. ``make
@@ -47,7 +115,7 @@ reset, Vt mix, insertion delay, the floorplan check and their self-tests)
 passed in the same ``make``. Excerpts are in ``runs/release_signoff.rst``.
 
 Pending
--------
+~~~~~~~
 
 ``signoff/pending`` is empty. These items stay open:
 
@@ -83,7 +151,7 @@ Pending
   (release-1, verdict in ``tools/log_excerpts.rst``).
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The SRAM ``fakeram_256x64`` has no layout in the kit. It is an empty cell
   in the GDS and a black box in DRC and LVS, where its LEF pins stand for

@@ -139,3 +139,29 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,476
      - ``release_signoff.rst``, ``drc_draws.rst``
+   * - eco1-1
+     - 196bea4 (release-1's layout with the ECO's patches and scripts)
+     - record-number ECO on release-1's routed database: 121 cells in fill
+       gaps, 163 nets rerouted, whole sign-off of ``ssba_eco1`` with
+       ``--record`` (SIGNOFF PASS, lock, goals and frozen judged) and own
+       checks
+     - +21.7 (sign-off, SS)
+     - 0
+     - +8.3 ps (FF)
+     - not reported (incremental global route of the ECO's nets)
+     - 0 router, 0 DRC
+     - 9,492
+     - ``eco1.rst``, ``signoff.csv``
+   * - release-1.1
+     - 196bea4
+     - release run from an empty build: release-1 rebuilt and the ECO built
+       on it, whole sign-off of ``ssba`` and ``ssba_eco1`` under
+       ``--release`` (both SIGNOFF PASS, lock, goals, frozen and record
+       judged) and own checks on both
+     - +21.7 (sign-off, SS, ``ssba_eco1``)
+     - 0
+     - +8.3 ps (FF)
+     - as release-1 and eco1-1
+     - 0 router, 0 DRC
+     - 9,492
+     - ``eco1.rst``
