@@ -26,22 +26,22 @@ each of ``res_tdata[63:48]``) and stops otherwise. Only ``res_tdata[63:48]``
 change their D nets and ``u_report.res_tdata[54]`` its SI net. New cells by
 kind, from ``build/ssba_eco1/final/ssba.def``:
 
-=====================  =====  ==================================================
-cell                   count  use
-=====================  =====  ==================================================
-SDFHx1_ASAP7_75t_R        16  ``u_report.record_number[15:0]``, scan flops
-XOR2x1_ASAP7_75t_R        16  bit keeps or toggles
-NOR2x1_ASAP7_75t_R        32  toggle enables (15), reset into D (16), last beat
-OR2x2_ASAP7_75t_R         15  "a lower bit is zero" chain (14), advance
-INVx1 / INVx3 (RVT)       17  number to the beat-3 gate (16), count enable
-AO21x1_ASAP7_75t_SL       16  number ORed behind the released cone of each bit
-NAND2x2, NOR3x1, AND2x2    3  count enable, beat 3 with full, beat-3 load
-BUFx4f_ASAP7_75t_R         3  both ends of the count enable, beat-3 load
-BUFx2_ASAP7_75t_R          1  the reset for the 16 next-state gates
-BUFx6f_ASAP7_75t_R         1  ``scan_en`` for the new flops
-BUFx8_ASAP7_75t_SL         1  the new clock leaf
-total                    121
-=====================  =====  ==================================================
+=========================  =====  ==================================================
+cell                       count  use
+=========================  =====  ==================================================
+SDFHx1_ASAP7_75t_R            16  ``u_report.record_number[15:0]``, scan flops
+XOR2x1_ASAP7_75t_R            16  bit keeps or toggles
+NOR2x1_ASAP7_75t_R            32  toggle enables (15), reset into D (16), last beat
+OR2x2_ASAP7_75t_R             15  "a lower bit is zero" chain (14), advance
+INVx1 / INVx3 (RVT)           17  number to the beat-3 gate (16), count enable
+AO21x1_ASAP7_75t_SL           16  number ORed behind the released cone of each bit
+NAND2x2, NOR3x1, AND2x2        3  count enable, beat 3 with full, beat-3 load
+BUFx4f_ASAP7_75t_R             3  both ends of the count enable, beat-3 load
+BUFx2_ASAP7_75t_R              1  the reset for the 16 next-state gates
+BUFx6f_ASAP7_75t_R             1  ``scan_en`` for the new flops
+BUFx8_ASAP7_75t_SL             1  the new clock leaf
+total                        121
+=========================  =====  ==================================================
 
 The new cells took the sites of 134 fill and decap cells next to the
 ``res_tdata[63:48]`` flops (50 of them DECAPx10), and 110 fill cells
@@ -100,18 +100,18 @@ port registers, SS     4.9 ps       4.9 ps       of 384 (was 368), limit 47 ps
 The flow's own timer (``make eco-report``, each layout with its own
 extraction) at the endpoints that the ECO changes:
 
-=========================================  ==========  ==========  ========  ========
-endpoint and check                         SS before   SS after    FF before FF after
-=========================================  ==========  ==========  ========  ========
-``res_tdata[63:48]`` D, setup              +56.5       +15.5       +244.7    +222.9
-``res_tdata[63:48]`` D, hold               +94.5       +109.0      +41.7     +45.2
-``res_tdata[54]`` SI, setup                +769.9      +763.0      +844.1    +843.3
-``res_tdata[54]`` SI, hold                 +58.6       +77.3       +18.4     +28.4
-``record_number`` D and SI, setup          (new)       +23.7       (new)     +245.7
-``record_number`` D and SI, hold           (new)       +74.2       (new)     +25.7
-whole design, setup                        +15.0       +15.0       +218.8    +218.8
-whole design, hold                         +27.4       +27.4       +8.7      +8.6
-=========================================  ==========  ==========  ========  ========
+=========================================  ==========  ==========  ==========  ==========
+endpoint and check                         SS before   SS after    FF before   FF after
+=========================================  ==========  ==========  ==========  ==========
+``res_tdata[63:48]`` D, setup              +56.5       +15.5       +244.7      +222.9
+``res_tdata[63:48]`` D, hold               +94.5       +109.0      +41.7       +45.2
+``res_tdata[54]`` SI, setup                +769.9      +763.0      +844.1      +843.3
+``res_tdata[54]`` SI, hold                 +58.6       +77.3       +18.4       +28.4
+``record_number`` D and SI, setup          (new)       +23.7       (new)       +245.7
+``record_number`` D and SI, hold           (new)       +74.2       (new)       +25.7
+whole design, setup                        +15.0       +15.0       +218.8      +218.8
+whole design, hold                         +27.4       +27.4       +8.7        +8.6
+=========================================  ==========  ==========  ==========  ==========
 
 All in ps. The ``res_tdata[63:48]`` paths now run from ``res_tready``
 through the released load enable and the new AO21, and the enable's
