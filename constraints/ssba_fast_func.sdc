@@ -1,0 +1,6 @@
+# TEST MODE
+# Functional mode of the 1.2 GHz grade holds scan enable low. Capture after
+# a shift is timed here too.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ssba_fast.sdc]
