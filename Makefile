@@ -706,3 +706,4 @@ mutant-relations-selftest: tests/cases/mutants/selftest/reset_rst_port_stuck_1.r
 		echo "mutant-relations-selftest: shared multipliers: $$(cat $$folder/status), product[0] NOT caught"; exit 1; \
 	fi
 include eco/eco1.mk
+include fast/fast.mk
