@@ -252,7 +252,7 @@ early: $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
 # netlist and layout, then the same for the record-number ECO on that
-# layout; the target fails if any of them fails. SIGNOFF_ARGS passes
+# layout and for the 1.2 GHz grade; the target fails if any of them fails. SIGNOFF_ARGS passes
 # options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 FINAL_NETLIST := $(BUILD)/5_3_leakage.v
@@ -262,6 +262,7 @@ signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/
 	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
 		VT_INPUT=$(BUILD)/final/$(DESIGN).def || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) fast-signoff || status=1; \
 	exit $$status
 
 own-checks: scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
@@ -289,7 +290,7 @@ floorplan-check: $(BUILD)/4_place.def $(BUILD)/1_synth.v
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(BUILD)/1_synth.v --selftest
 
 ci: model-test bench-signoff ci-flow equiv early floorplan-check \
-	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest
+	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest fast-ci
 
 # OWN CHECKS
 # Scan shift through every chain of a stitched netlist, the four-state reset
@@ -475,13 +476,15 @@ $(VIEWS)/$(DESIGN)_$(corner).lib: LAYOUT_ENV += SPEF=$(VIEWS)/$(DESIGN)_$(call r
 # CONSTRAINTS FOR THE CHIP
 # constraints/ssba_chip.sdc with the register that sign-off's port budgets
 # count from on this layout written in by name.
+CHIP_SDC ?= constraints/$(DESIGN)_chip.sdc
+
 $(VIEWS)/7_chip_sdc.stamp: $(VIEW_ODB) FORCE
-	$(call stamp,$< flow/settings.tcl flow/chip_sdc.tcl constraints/$(DESIGN)_chip.sdc $(SDC),$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/settings.tcl flow/chip_sdc.tcl $(CHIP_SDC) $(SDC),$(LAYOUT_SETTINGS))
 
 $(HANDOFF)/$(DESIGN).sdc: $(VIEWS)/7_chip_sdc.stamp $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef
 	@mkdir -p $(LOGS)
 	@echo "layout: flow/chip_sdc.tcl, log in $(LOGS)/7_chip_sdc.log"
-	@IN=$(VIEW_ODB) OUT=$@ TEMPLATE=constraints/$(DESIGN)_chip.sdc \
+	@IN=$(VIEW_ODB) OUT=$@ TEMPLATE=$(CHIP_SDC) \
 		SPEF_MAX=$(VIEWS)/$(DESIGN)_max.spef SPEF_MIN=$(VIEWS)/$(DESIGN)_min.spef \
 		$(LAYOUT_ENV) $(call layout,flow/chip_sdc.tcl) > $(LOGS)/7_chip_sdc.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/7_chip_sdc.log; exit 1; }
@@ -545,7 +548,8 @@ handoff-selftest: $(HANDOFF_VIEWS)
 # read by OpenSTA and by the router's timer, and the clock insertion delay.
 # A report, with no limit.
 ACCURACY ?= $(BUILD)/accuracy
-PORT_TIMING_ENV = DESIGN=$(DESIGN) WORK=$(ACCURACY) LIBS="$(call corner_libs,$(call kit_corner,$*))"
+MODEL_PERIOD ?= 941
+PORT_TIMING_ENV = DESIGN=$(DESIGN) PERIOD=$(MODEL_PERIOD) WORK=$(ACCURACY) LIBS="$(call corner_libs,$(call kit_corner,$*))"
 
 $(ACCURACY)/%_opensta.log: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef scripts/port_timing.tcl
 	@mkdir -p $(@D)

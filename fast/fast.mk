@@ -123,3 +123,115 @@ $(FAST_BUILD)/final/$(DESIGN).png: $(FAST_BUILD)/final/$(DESIGN).def flow/pictur
 	@echo "picture: $@, log in $(FAST_LOGS)/6_picture.log"
 	@QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(FAST_LOGS)/6_picture.log 2>&1 || { tail -n 40 $(FAST_LOGS)/6_picture.log; exit 1; }
+
+# WORST PATHS BY CLASS
+# Port groups and register endpoints by unit at SS, on a stage's database:
+# ideal clocks at placement, the tree from then on, and the extracted
+# parasitics once routed.
+# $(call timing_classes,DATABASE,OUT,SETTINGS)
+timing_classes = IN=$(1) OUT=$(2) $(3) $(FAST_ENV) $(call layout,fast/timing_classes.tcl) > $(2:.tsv=.log) 2>&1 \
+	|| { tail -n 20 $(2:.tsv=.log); exit 1; }
+
+$(FAST_BUILD)/reports/classes_place.tsv: $(FAST_BUILD)/4_place.odb fast/timing_classes.tcl
+	@mkdir -p $(@D)
+	@$(call timing_classes,$<,$@,)
+	@grep '^classes: ' $(@:.tsv=.log)
+
+$(FAST_BUILD)/reports/classes_cts.tsv: $(FAST_BUILD)/5_1_cts.odb fast/timing_classes.tcl
+	@mkdir -p $(@D)
+	@$(call timing_classes,$<,$@,PROPAGATED=1)
+	@grep '^classes: ' $(@:.tsv=.log)
+
+$(FAST_BUILD)/reports/classes_final.tsv: $(FAST_BUILD)/5_3_leakage.odb fast/timing_classes.tcl
+	@mkdir -p $(@D)
+	@$(call timing_classes,$<,$@,PROPAGATED=1 SPEF=$(FAST_BUILD)/5_3_leakage.spef)
+	@grep '^classes: ' $(@:.tsv=.log)
+
+.PHONY: fast-classes
+fast-classes: $(addprefix $(FAST_BUILD)/reports/classes_,place.tsv cts.tsv final.tsv)
+
+# OWN CHECKS OF THE GRADE
+# Release 1.0's checks on the grade's netlist and layout, with the patched
+# RTL for the reset simulation and the grade's constraints for the insertion
+# delay, and the grade's floorplan check against release-1's outline.
+FAST_NETLIST := $(FAST_BUILD)/final/$(DESIGN).v
+FAST_DEF := $(FAST_BUILD)/final/$(DESIGN).def
+FAST_REFERENCE_DEF := $(BUILD)/final/$(DESIGN).def
+FAST_CHECK_VARS = LOGS=$(FAST_LOGS) SIMULATION=$(FAST_BUILD)/simulation RESET_RTL="$(FAST_RTL)" SDC=$(FAST_SDC) \
+	SCAN_NETLIST=$(FAST_NETLIST) RESET_NETLIST=$(FAST_NETLIST) VT_INPUT=$(FAST_DEF) INSERTION_INPUT=$(FAST_BUILD)/5_3_leakage.odb
+
+.PHONY: fast-own-checks fast-floorplan-check fast-placed-floorplan-check fast-report
+
+fast-own-checks: $(FAST_NETLIST) $(FAST_DEF) $(FAST_BUILD)/5_3_leakage.odb $(ECO_SRC)/ready
+	$(MAKE) --no-print-directory scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
+		vt-mix vt-mix-selftest insertion insertion-selftest $(FAST_CHECK_VARS)
+	$(MAKE) --no-print-directory fast-floorplan-check
+	python3 scripts/clock_layers.py $(FAST_DEF)
+
+# $(call fast_floorplan_check,DEF)
+fast_floorplan_check = python3 fast/check_floorplan.py --def $(1) --netlist $(FAST_BUILD)/1_synth.v --reference $(FAST_REFERENCE_DEF)
+
+fast-floorplan-check: $(FAST_DEF) $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF)
+	$(call fast_floorplan_check,$(FAST_DEF))
+	$(call fast_floorplan_check,$(FAST_DEF)) --selftest
+
+fast-placed-floorplan-check: $(FAST_BUILD)/4_place.def $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF)
+	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def)
+	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def) --selftest
+
+fast-report: fast-classes $(FAST_BUILD)/5_3_leakage.odb
+	@echo "fast-report: cells after synthesis"; grep -E '^(cells|area|registers)' $(FAST_BUILD)/synth/results.txt
+	@echo "fast-report: leakage recovery"; cat $(FAST_BUILD)/reports/leakage_eco.rpt
+
+# EQUIVALENCE OF THE GRADE
+# The grade's final netlist against the patched RTL. As for the ECO, the
+# target has no file prerequisites, so that the patched RTL reaches no stamp
+# of release-1.
+.PHONY: fast-equiv
+
+fast-equiv: RTL := $(FAST_RTL)
+fast-equiv:
+	@test -s $(FAST_NETLIST) || { echo "fast-equiv: $(FAST_NETLIST) is missing (make fast-final)"; exit 1; }
+	$(call equivalence_check,$(FAST_NETLIST),$(FAST_BUILD)/equivalence,$(FAST_BUILD)/synth/stages,$(FAST_LOGS)/equivalence.log)
+
+# HAND-OFF VIEWS OF THE GRADE
+# The release's view rules, pointed at the grade's layout, folders and
+# constraints (the clock of the models and the chip's budgets at 833 ps).
+FAST_VIEW_VARS = VIEW_ODB=$(FAST_BUILD)/5_3_leakage.odb VIEWS=$(FAST_BUILD)/final HANDOFF=$(FAST_BUILD)/handoff \
+	BROKEN=$(FAST_BUILD)/handoff_broken ACCURACY=$(FAST_BUILD)/accuracy LOGS=$(FAST_LOGS) \
+	SDC=$(FAST_SDC) MODEL_SDC=$(FAST_MODEL_SDC) CHIP_SDC=constraints/$(FAST)_chip.sdc MODEL_PERIOD=833 \
+	ECO_VIEWS=1 FAST_VIEWS=1
+
+.PHONY: fast-handoff fast-handoff-selftest fast-model-accuracy
+
+fast-handoff fast-handoff-selftest fast-model-accuracy: fast-%: $(FAST_BUILD)/5_3_leakage.odb fast-final
+	$(MAKE) --no-print-directory $* $(FAST_VIEW_VARS)
+
+ifndef FAST_VIEWS
+handoff: fast-handoff
+handoff-selftest: fast-handoff-selftest
+model-accuracy: fast-model-accuracy
+endif
+
+# SIGN-OFF OF THE GRADE
+# The frozen table compares with release-1's final layout, which is built
+# first.
+.PHONY: fast-signoff
+
+fast-signoff: $(FAST_BUILD)/synth/$(DESIGN).v $(FAST_DEF) $(FAST_BUILD)/final/$(DESIGN).gds $(FAST_NETLIST) \
+		$(FAST_REFERENCE_DEF) $(ECO_SRC)/ready
+	@signoff run signoff/$(FAST).toml $(SIGNOFF_ARGS) && status=0 || status=$$?; \
+	$(MAKE) --no-print-directory fast-own-checks fast-report || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION OF THE GRADE
+# The sign-off groups lock and design, the grade's flow through placement
+# with the early sign-off on the placed DEF, and its floorplan check there.
+.PHONY: fast-ci fast-early
+
+fast-early: $(FAST_BUILD)/4_place.def
+	signoff run signoff/$(FAST).toml --early $<
+
+fast-ci: $(ECO_SRC)/ready
+	signoff run signoff/$(FAST).toml --only lock,design
+	$(MAKE) --no-print-directory fast-early fast-placed-floorplan-check

@@ -52,7 +52,7 @@ if {$::env(VIEW) eq "block"} {
 # Ideal clock edge at clk, the specification's driver on every other input
 # and its load on every output, port delays of zero, and no uncertainty or
 # derate, so that a slack reads directly as the port's own requirement.
-set period 941
+set period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 941}]
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set inputs [all_inputs -no_clocks]
