@@ -171,9 +171,11 @@ fast-own-checks: $(FAST_NETLIST) $(FAST_DEF) $(FAST_BUILD)/5_3_leakage.odb $(ECO
 # $(call fast_floorplan_check,DEF)
 fast_floorplan_check = python3 fast/check_floorplan.py --def $(1) --netlist $(FAST_BUILD)/1_synth.v --reference $(FAST_REFERENCE_DEF)
 
-fast-floorplan-check: $(FAST_DEF) $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF)
-	$(call fast_floorplan_check,$(FAST_DEF))
-	$(call fast_floorplan_check,$(FAST_DEF)) --selftest
+# The window density is judged on the placed layout, after scan and repair,
+# and reported on the final one.
+fast-floorplan-check: $(FAST_DEF) $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF) fast-placed-floorplan-check
+	$(call fast_floorplan_check,$(FAST_DEF)) --density-reported
+	$(call fast_floorplan_check,$(FAST_DEF)) --density-reported --selftest
 
 fast-placed-floorplan-check: $(FAST_BUILD)/4_place.def $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF)
 	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def)
