@@ -319,3 +319,89 @@ finding below has its fix in the ECO's patches and scripts.
        the clock rule.
      - floorplan check on the ECO's layout (``make eco-own-checks``);
        sign-off ``routing`` on ``ssba_eco1``
+
+1.2 GHz speed grade
+-------------------
+
+The plan of the 1.2 GHz grade (release 2.0) was reviewed by one reviewer
+with no part in it, who had the requirements, the plan and the grade's
+limits. The grade was worked through the data path at 833 ps, hold, scan,
+reset, and the port, insertion, Vt, IR, area and throughput budgets, and
+the limits were checked against the plan item by item. Each finding's fix
+is in the specification's section "1.2 GHz speed grade" and the grade's
+files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Budgets scaled whole by 833/941 (380 to 336 ps) shrink parts that
+       do not shrink with the period: the neighbour's clock-to-output, the
+       skew between two 350 ps trees under OCV and the top-level wire. With
+       the FFT engine closing its share by the same rule, RE data reach the
+       pin at 347 ps against 336 ps signed off, and the chip path fails
+       although both blocks pass.
+     - serious
+     - Each budget keeps F = 90 ps and scales the rest:
+       D' = F + (D - F) x 833/941, giving 347, 382 and 426 ps. The
+       integration notes state F.
+     - sign-off ``sdc`` and ``slack`` of ``ssba_fast`` against the locked
+       budgets (run fast-1); port groups against their budgets in
+       ``runs/fast.rst``; ``constraints/ssba_fast_chip.sdc`` and the
+       integration notes
+   * - G2
+     - Release 1.0's floorplan targets (54% starting utilization) with the
+       die frozen: the synthesis at 833 ps has 4% more cell area and
+       starts at 55.5% in release 1.0's core, so release 1.0's floorplan
+       check fails, and a die derived from 54% breaks the drop-in outline.
+     - serious
+     - The grade's floorplan takes release 1.0's die and core as given and
+       reports utilization. Every placement window stays at most 65% after
+       scan and repair.
+     - ``fast/check_floorplan.py`` on the placed layout in CI (``make
+       fast-ci``) and on the final layout (``make fast-own-checks``);
+       sign-off ``frozen`` (outline, pins, pin order) of ``ssba_fast``
+   * - G3
+     - The plan spoke of two spare lane stages, and the grade of all ten
+       in use; the decision against an RTL change rests on which holds.
+     - minor
+     - The built lane uses A0 to A9 (the specification's pipeline table).
+     - none needed; no RTL change was made
+   * - G4
+     - The grade quoted release 1.0's +19 ps and worst paths, but its RTL
+       is release 1.1's, whose counter loads the ``res_tready`` path.
+     - minor
+     - The starting point is release 1.1's +21.7 ps and its
+       ``res_tready`` path.
+     - the grade's worst paths by class at placement, tree, route and
+       after the leakage recovery (run fast-1, ``runs/fast.rst``)
+   * - G5
+     - ``cells = 100000`` with the size check's ratio of 1.5 passes a
+       netlist of up to 150,000 cells.
+     - minor
+     - None: the ceiling guards against gross growth and is not a size
+       target. The grade's count is reported against release 1.1's.
+     - sign-off ``size`` and design figures; 66,552 cells after synthesis
+       against 63,341 (run fast-1)
+   * - G6
+     - "The same scan chains" cannot hold once placement is free, since
+       placement balances the chains.
+     - minor
+     - The chains are stitched again from the new placement: eight, on
+       the same ports.
+     - own scan shift through every chain of the grade's netlist and the
+       grade's floorplan check on its chains (``make fast-own-checks``)
+   * - G7
+     - 13% more current at 1.2 GHz and a lower Vt may exceed the block's
+       1.5% IR share.
+     - minor
+     - Estimated at 0.86% x 1.13, about 1.0%, before the Vt change. The
+       grid stays unless the measured drop says otherwise.
+     - sign-off ``ir`` of ``ssba_fast``: 1.02% on VDD and 0.89% on VSS
+       (run fast-1), with the grid unchanged

@@ -42,6 +42,60 @@ run eco1-1 (``runs/eco1.rst``):
 * Power on the workload is 56.4 mW at TT (estimate), and the IR drop is
   unchanged (sign-off ``power`` and ``ir``).
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the 1.2 GHz grade ``ssba_fast`` of release 1.1's design, for
+a chip whose FFT engine, result DMA and both analyzer copies run at
+1.2 GHz (833 ps). It drops into release 1.0's place on the chip: the die,
+the pin positions, layers and order, the supply straps and the module name
+``ssba`` are those of release 1.0, and sign-off's ``frozen`` check holds
+the outline, ports, pins and pin order to release-1's final DEF. Its
+ports behave as in release 1.1, cycle for cycle. The views have the same
+names and lie in ``build/ssba_fast/handoff/`` (``make handoff`` builds all
+three sets). The figures below are from run fast-1 (``runs/fast.rst``)
+unless a line names the release run.
+
+The chip must change its clock to 833 ps and the block's port budgets.
+Each budget D of release 1.0 holds a part F = 90 ps that does not shrink
+with the period: the neighbour's clock-to-output at SS (about 50 ps), the
+skew between two balanced trees of up to 350 ps under 5% OCV (about
+30 ps) and the top-level wire between adjacent blocks (about 10 ps). The
+rest scales with the period, D' = F + (D - F) x 833/941:
+
+================================================  ======  ========  ========
+ports                                             dir     941 ps    833 ps
+================================================  ======  ========  ========
+``re_tvalid``, ``re_tdata``, ``re_tuser``,        in      380 ps    347 ps
+``re_tlast``
+``re_tready``                                     out     420 ps    382 ps
+``res_tready``                                    in      470 ps    426 ps
+``res_tvalid``, ``res_tdata``, ``res_tlast``      out     470 ps    426 ps
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` both    470 ps    426 ps
+================================================  ======  ========  ========
+
+A chip whose neighbour, trees or wires differ puts its own F into the same
+rule, in its copy of ``constraints/ssba_fast_chip.sdc``. Shift stays at
+5.0 ns with 40% each way. Other changes against release 1.1:
+
+* The models ask 170.7 ps of setup at ``res_tready`` at SS (221.1 ps in
+  release 1.1) and give ``res_*`` a clock to output of 481.4 ps from the
+  ``clk`` pin, insertion included (``make fast-model-accuracy``).
+* Insertion from the rising edge at ``clk`` with no derate is 142.1 to
+  167.9 ps at SS and 93.2 to 115.1 ps at FF (block, OpenSTA), against
+  145.5 to 176.4 and 92.5 to 118.0 ps for release 1.0. With the block's
+  own constraints at SS every clock pin lies between 176.1 and 192.6 ps
+  (``make fast-own-checks``), and the port registers within 8.4 ps of
+  the mean arrival (sign-off ``clocks``).
+* On the hand-off views the block's constraints give +15.0 ps of setup
+  and +27.6 ps of hold in ``func`` at SS, and +10.7 ps of hold in
+  ``shift`` at FF.
+* Power on the workload is 64.5 mW at TT (estimate, 37.8 mW of it the
+  SRAMs' stated 1.36 mW each), and the static IR drop 1.02% on VDD and
+  0.89% on VSS over the M9 straps, with the grid unchanged.
+* Leakage at TT 25 C is 88.5 uW for the standard cells (65.3 uW in release
+  1.1), since 33% of the cells stay LVT or SLVT.
+
 Views
 -----
 

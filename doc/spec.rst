@@ -510,3 +510,62 @@ at commit 23db365. At the 54% starting utilization the die is 195.426 x
 most 27,500 um2, which sign-off's ``goals`` check judges. Later RTL changes
 need a reason from a report, a review finding or a failing test, named in
 the commit. Release 1.0 is this RTL with the flow of route-5.
+
+1.2 GHz speed grade
+-------------------
+
+The grade ``ssba_fast`` (release 2.0) is release 1.1's design, cycle for
+cycle, for a derivative chip whose FFT engine, result DMA and both analyzer
+copies run at 1.2 GHz. The RTL is release 1.0's with the record-number patch.
+Ports, pipeline, pass schedule (1,647 cycles per SSB at N = 4), SRAMs, modes,
+clock gates and the eight scan chains stay as above. Only the implementation
+changes, and the block drops into release 1.0's place on the chip, with the
+same die (195.426 x 140.400 um), core (191.106 x 136.080 um), pin positions
+and pin order.
+
+=================================  ==============  ==============
+item                               release 1.1     grade
+=================================  ==============  ==============
+``func`` period                    941 ps          833 ps
+setup and hold uncertainty         28 ps, 8 ps     28 ps, 8 ps
+``re_*`` input delay               380 ps          347 ps
+``re_tready`` output delay         420 ps          382 ps
+``res_*``, ``rst_n``, scan ports   470 ps          426 ps
+``shift``                          5.0 ns, 40%     unchanged
+SRAM power for IR drop             1.2 mW each     1.36 mW each
+=================================  ==============  ==============
+
+Jitter and margin do not shrink with the period, so the uncertainty stays.
+Each outside budget D holds a part F that does not shrink either: the
+neighbour's clock-to-output at SS (about 50 ps), the skew between two
+balanced trees of up to 350 ps under 5% OCV (about 30 ps) and the top-level
+wire between adjacent blocks (about 10 ps), so F = 90 ps. The rest scales
+with the period:
+
+    D' = F + (D - F) x 833/941
+
+which gives 346.7, 382.1 and 426.4 ps, taken as 347, 382 and 426 ps. The
+block's own share of a port path therefore shrinks by more than the period:
+the ``res_tready`` path to the result register gets 833 - 426 - 28 = 379 ps,
+against 443 ps at 941 ps. The integration notes state F, so the chip can
+replace these figures with its own.
+
+Insertion delay (at most 350 ps at SS), the port-register window (30 ps),
+the skew target, the routing layers (signals on M2 to M7, the clock on M5 to
+M7 with its spacing rule), IR drop (1.5% per rail), the Vt limits and the die
+area goal are those of release 1.0.
+
+* The floorplan takes release 1.0's die, core, SRAM row and pins as given.
+  The starting utilization follows from the synthesized area and is
+  reported, not targeted, and every placement window must stay at or under
+  65% after scan and repair.
+* Scan chains are stitched again from the new placement: eight chains on
+  the same ports.
+* The Vt plan is the main lever. SLVT may take up to 32% of the cells
+  (release 1.0 used 9% before its leakage recovery), and LVT is free down to
+  the RVT floor of 35%. Synthesis and repair choose among all three Vt at
+  SS, and the leakage recovery then moves cells with slack at both corners
+  back toward RVT, last, as in release 1.0. Clock buffers and gates stay
+  SLVT.
+* No RTL change and no multicycle or false path is planned. The lane uses
+  all ten stages (A0 to A9 above), and the bench holds the pass schedule.
