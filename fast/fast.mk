@@ -157,6 +157,9 @@ fast-classes: $(addprefix $(FAST_BUILD)/reports/classes_,place.tsv cts.tsv final
 FAST_NETLIST := $(FAST_BUILD)/final/$(DESIGN).v
 FAST_DEF := $(FAST_BUILD)/final/$(DESIGN).def
 FAST_REFERENCE_DEF := $(BUILD)/final/$(DESIGN).def
+# The floorplan fixes the die, core, SRAM row and pins, so release-1's
+# placed layout, which CI builds, serves as the reference for a placed check.
+FAST_PLACED_REFERENCE_DEF := $(BUILD)/4_place.def
 FAST_CHECK_VARS = LOGS=$(FAST_LOGS) SIMULATION=$(FAST_BUILD)/simulation RESET_RTL="$(FAST_RTL)" SDC=$(FAST_SDC) \
 	SCAN_NETLIST=$(FAST_NETLIST) RESET_NETLIST=$(FAST_NETLIST) VT_INPUT=$(FAST_DEF) INSERTION_INPUT=$(FAST_BUILD)/5_3_leakage.odb
 
@@ -168,18 +171,18 @@ fast-own-checks: $(FAST_NETLIST) $(FAST_DEF) $(FAST_BUILD)/5_3_leakage.odb $(ECO
 	$(MAKE) --no-print-directory fast-floorplan-check
 	python3 scripts/clock_layers.py $(FAST_DEF)
 
-# $(call fast_floorplan_check,DEF)
-fast_floorplan_check = python3 fast/check_floorplan.py --def $(1) --netlist $(FAST_BUILD)/1_synth.v --reference $(FAST_REFERENCE_DEF)
+# $(call fast_floorplan_check,DEF,REFERENCE_DEF)
+fast_floorplan_check = python3 fast/check_floorplan.py --def $(1) --netlist $(FAST_BUILD)/1_synth.v --reference $(2)
 
 # The window density is judged on the placed layout, after scan and repair,
 # and reported on the final one.
 fast-floorplan-check: $(FAST_DEF) $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF) fast-placed-floorplan-check
-	$(call fast_floorplan_check,$(FAST_DEF)) --density-reported
-	$(call fast_floorplan_check,$(FAST_DEF)) --density-reported --selftest
+	$(call fast_floorplan_check,$(FAST_DEF),$(FAST_REFERENCE_DEF)) --density-reported
+	$(call fast_floorplan_check,$(FAST_DEF),$(FAST_REFERENCE_DEF)) --density-reported --selftest
 
-fast-placed-floorplan-check: $(FAST_BUILD)/4_place.def $(FAST_BUILD)/1_synth.v $(FAST_REFERENCE_DEF)
-	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def)
-	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def) --selftest
+fast-placed-floorplan-check: $(FAST_BUILD)/4_place.def $(FAST_BUILD)/1_synth.v $(FAST_PLACED_REFERENCE_DEF)
+	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def,$(FAST_PLACED_REFERENCE_DEF))
+	$(call fast_floorplan_check,$(FAST_BUILD)/4_place.def,$(FAST_PLACED_REFERENCE_DEF)) --selftest
 
 fast-report: fast-classes $(FAST_BUILD)/5_3_leakage.odb
 	@echo "fast-report: cells after synthesis"; grep -E '^(cells|area|registers)' $(FAST_BUILD)/synth/results.txt
