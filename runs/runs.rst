@@ -165,3 +165,17 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,492
      - ``eco1.rst``
+   * - fast-1
+     - 3985c3d (the 1.2 GHz grade ``ssba_fast``)
+     - release 1.1's RTL synthesized at 833 ps and laid out in release
+       1.0's die and core; placement trial at +43.1 ps with every class
+       met; whole sign-off of ``ssba_fast`` (every check but ``record``
+       passed, lock, goals and frozen judged), then ``--record``
+       (SIGNOFF PASS), own checks
+     - +21.1 (sign-off, SS, 833 ps)
+     - 0
+     - +9.1 ps (FF)
+     - 0 after the final global route
+     - 0 router, 0 DRC
+     - 9,867
+     - ``fast.rst``, ``signoff.csv``
