@@ -252,8 +252,8 @@ early: $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
 # netlist and layout, then the same for the record-number ECO on that
-# layout and for the 1.2 GHz grade; the target fails if any of them fails. SIGNOFF_ARGS passes
-# options such as --record or -j to the command.
+# layout and for the 1.2 GHz grade; the target fails if any of them fails.
+# SIGNOFF_ARGS passes options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 FINAL_NETLIST := $(BUILD)/5_3_leakage.v
 

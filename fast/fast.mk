@@ -212,7 +212,8 @@ FAST_VIEW_VARS = VIEW_ODB=$(FAST_BUILD)/5_3_leakage.odb VIEWS=$(FAST_BUILD)/fina
 fast-handoff fast-handoff-selftest fast-model-accuracy: fast-%: $(FAST_BUILD)/5_3_leakage.odb fast-final
 	$(MAKE) --no-print-directory $* $(FAST_VIEW_VARS)
 
-ifndef FAST_VIEWS
+# Only the top-level make adds the grade's views, not the ECO's sub-make.
+ifeq ($(ECO_VIEWS)$(FAST_VIEWS),)
 handoff: fast-handoff
 handoff-selftest: fast-handoff-selftest
 model-accuracy: fast-model-accuracy
