@@ -71,7 +71,8 @@ ports                                             dir     941 ps    833 ps
 ``re_tready``                                     out     420 ps    382 ps
 ``res_tready``                                    in      470 ps    426 ps
 ``res_tvalid``, ``res_tdata``, ``res_tlast``      out     470 ps    426 ps
-``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` both    470 ps    426 ps
+``rst_n``, ``scan_en``, ``scan_in``               in      470 ps    426 ps
+``scan_out``                                      out     470 ps    426 ps
 ================================================  ======  ========  ========
 
 A chip whose neighbour, trees or wires differ puts its own F into the same

@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 4c18684. It adds ``ssba_fast``, a 1.2 GHz grade
+(833 ps) of release 1.1's design for a derivative chip whose FFT engine,
+result DMA and both analyzer copies run at 1.2 GHz. The grade behaves as
+release 1.1 cycle for cycle: the same ports, record, pipeline, pass
+schedule (1,647 cycles per SSB at N = 4), SRAMs, modes, clock gates and
+eight scan chains. It drops into release 1.0's place on the chip, with the
+same die, core, pin positions, pin layers and pin order. The chip runs its
+clock at 833 ps and gives the block the budgets of the specification's
+section "1.2 GHz speed grade": 347 ps on the ``re_*`` inputs, 382 ps on
+``re_tready`` and 426 ps on every other port, each keeping a fixed 90 ps
+of release 1.0's budget and scaling the rest with the period. The
+integration notes give the figures that change for the chip.
+
+Releases 1.0 and 1.1 stand as they were. Their RTL, bench, model, cases,
+patches and flow scripts are unchanged, and ``make`` rebuilds both. The
+grade takes release 1.1's RTL from the record-number patch, synthesizes it
+at 833 ps and lays it out in its own build folder (``build/ssba_fast``)
+with its own floorplan script in release 1.0's outline, behind which
+release 1.0's stage scripts run unchanged with the grade's constraints.
+No RTL change, multicycle or false path was needed: synthesis and the
+flow's repair across the three Vt met every class of path at placement
+(run fast-1, ``runs/fast.rst``).
+
+The release run release-2 ended in **SIGNOFF PASS** for ``ssba``,
+``ssba_eco1`` and ``ssba_fast`` under ``--release``, nothing open. ``make
+signoff SIGNOFF_ARGS="--release -j 8"`` on commit 4c18684, from an empty
+``build/`` in a worktree of the project's checkout, rebuilt release-1 and
+the ECO (final DEFs equal to release-1's and eco1-1's) and signed them off
+with 29 and 30 checks, then built the grade from synthesis to GDS (final
+DEF equal to fast-1's) and signed it off with 30 checks, ``lock``,
+``goals``, ``frozen`` and ``record`` among them. The grade's setup is
++21.1 ps at SS and +184.1 ps at FF at 833 ps, hold +9.1 ps at FF and
++27.4 ps at SS, 1,647 cycles per SSB, 64.5 mW at TT (estimate), IR drop
+1.02% on VDD and 0.89% on VSS, and 10.2% SLVT and 66.5% RVT. ``frozen``
+held its ports, pins, pin order and outline to release-1's. The project's
+own checks passed on all three in the same ``make``, and ``make
+fast-equiv`` proved the grade's netlist equal to the patched RTL.
+``signoff/pending`` is empty.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds the grade's views in ``build/ssba_fast/handoff/``
+beside those of releases 1.0 and 1.1, with the same names and the same
+read-back, from ``constraints/ssba_fast_model.sdc`` (the clock at 833 ps)
+and ``constraints/ssba_fast_chip.sdc`` (the grade's budgets). On fast-1's
+layout all 9 views read back, ``make handoff-selftest`` caught its three
+faults, and ``make model-accuracy`` compared the models with the block's
+own timing (integration notes, "Release 2.0: the 1.2 GHz grade").
+
+Open in release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* The open items of releases 1.0 and 1.1 below stand for the grade. The
+  mutant draw on the patched RTL has the same six survivors, and the bench
+  is release 1.1's.
+* The grade's final layout has three 10 um windows over 65% at the west
+  pins (70.3% at most). The limit is judged after placement's scan and
+  repair, where the densest window is 61.5%; release-1's final layout
+  reads 66.6% in the same column, and both route cleanly.
+* Leakage at TT 25 C is 88.5 uW for the standard cells against release
+  1.1's 65.3 uW, and the workload power 64.5 mW against 56.4 mW
+  (estimates), because a third of the cells stay LVT or SLVT at 833 ps.
+* Nine DRC draws on the grade's GDS covered 206 of the die's 300 windows
+  and found no violation. Of the 94 never drawn, 84 lie over the SRAM row
+  (``runs/fast.rst``).
+
 Release 1.1
 -----------
 

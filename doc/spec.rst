@@ -81,16 +81,16 @@ symbols (l = 0 to 3) of 240 subcarriers (k = 0 to 239), symbol-major and
 subcarrier ascending. Beat b carries subcarriers 4(b mod 60) to
 4(b mod 60) + 3 of symbol floor(b/60). The kept REs are:
 
-======  ================================  =====
+======  =================================  =====
 symbol  signal and subcarriers             REs
-======  ================================  =====
+======  =================================  =====
 0       PSS, k = 56 to 182                 127
 1       DMRS, k = v + 4j, j = 0 to 59      60
 2       SSS, k = 56 to 182                 127
 2       DMRS, k = v + 4j, j = 0 to 11      12
 2       DMRS, k = 192 + v + 4j, j = 0..11  12
 3       DMRS, k = v + 4j, j = 0 to 59      60
-======  ================================  =====
+======  =================================  =====
 
 Here v = N_ID mod 4 (TS 38.211, Section 7.4.3.1). Every RE is Q1.15: I in the
 low half of its 32-bit field, Q in the high half.
@@ -100,13 +100,13 @@ slot and passes over another never meet on a bank. Each bank word holds two
 REs: the lower subcarrier in bits [31:0], the next in bits [63:32]. Each bank
 uses words 0 to 99:
 
-=======  ==============================  ==============================
-words    even bank                       odd bank
-=======  ==============================  ==============================
-0..63    PSS, RE n = k - 56 in word n/2   SSS, same placement
-64..93   DMRS symbol 1, j in word 64+j/2  DMRS symbol 3, same placement
-94..99   DMRS symbol 2 lower, j in 94+j/2 DMRS symbol 2 upper, same
-=======  ==============================  ==============================
+=======  =================================  ==============================
+words    even bank                          odd bank
+=======  =================================  ==============================
+0..63    PSS, RE n = k - 56 in word n/2     SSS, same placement
+64..93   DMRS symbol 1, j in word 64+j/2    DMRS symbol 3, same placement
+94..99   DMRS symbol 2 lower, j in 94+j/2   DMRS symbol 2 upper, same
+=======  =================================  ==============================
 
 Word 63 holds n = 126 in its low half and a pad RE (written as zero) in its
 high half. Word i of the even bank and word i of the odd bank hold the same
@@ -244,13 +244,13 @@ takes a word's low RE and lane 1 its high RE. Every word goes down the lanes
 with a pass tag (one bit, toggled every pass), its kind, its word index and
 its bank. Each RE's k and l are derived from w and v:
 
-=======  =============================  ======================  =========
-w        even word                       odd word                spacing d
-=======  =============================  ======================  =========
-0..63    k = 56 + 2w, +1; l = 0         k as even; l = 2        1
-64..93   k = v + 8(w-64), +4; l = 1     k as even; l = 3        4
-94..99   k = v + 8(w-94), +4; l = 2     k = 192 + even k; l = 2 4
-=======  =============================  ======================  =========
+=======  ==============================  ========================  =========
+w        even word                       odd word                  spacing d
+=======  ==============================  ========================  =========
+0..63    k = 56 + 2w, +1; l = 0          k as even; l = 2          1
+64..93   k = v + 8(w-64), +4; l = 1      k as even; l = 3          4
+94..99   k = v + 8(w-94), +4; l = 2      k = 192 + even k; l = 2   4
+=======  ==============================  ========================  =========
 
 The segment starts are w = 0, 64 and 94. The pass kinds are:
 

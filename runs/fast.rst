@@ -109,7 +109,8 @@ hold, ``shift``               +27.4 ps        +9.1 ps
 * ``ir``: 1.02% on VDD and 0.89% on VSS, against 1.5% (release 1.1: 0.86%
   and 0.80%).
 * ``drc``: 0 violations in sign-off's draw of 60 of the die's 300 windows;
-  29,451 markers lie in 15 rules that stock blocks break too.
+  29,451 markers lie in 15 rules that stock blocks break too. Eight more
+  draws follow below.
 * ``equiv`` held the final netlist to the grade's synthesis and ``rtl`` to
   the patched RTL, with 1,165 of 24,877 compare points on random cycles.
 * ``mutants``: 90% of all and 85% of control mutants caught, the same
@@ -157,9 +158,77 @@ at the die edge holds only 7.84 um of rows, which raises its figure. The
 check judges the limit after placement's scan and repair and reports the
 final figure.
 
+Release run release-2
+---------------------
+
+``make signoff SIGNOFF_ARGS="--release -j 8"`` ran on commit 4c18684 in a
+new worktree of the project's checkout with an empty ``build/`` (a link to
+a fresh folder under ``/var/cache``). It rebuilt release-1, the ECO and the
+grade, and ended with status 0 after 129 min 27 s. The final DEFs equal
+those of release-1 (sha256 32680c0c...), eco1-1 (37490438...) and fast-1
+(6dc95b9d...). The verdicts, from the run's log::
+
+   SIGNOFF PASS ssba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssba_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssba_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and for ``ssba_fast``::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 363 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+
+The own checks of all three configurations passed in the same ``make``,
+with the same figures as above for the grade. ``make fast-handoff
+fast-handoff-selftest fast-model-accuracy`` then ran on the release run's
+build: 9 views read back, the three faults of the self-test were caught,
+and the model comparison gave the same table as on fast-1.
+
+``.ci/run`` on a clean clone of commit 153f4a8 (the release commit with
+two make fixes that CI and ``make handoff`` use) passed in 17 min 40 s
+with an empty ``HOME``, beside the release run.
+
+DRC draws
+---------
+
+Besides the default draw of the ``--record`` run, eight further draws ran
+on fast-1's GDS (``build/ssba_fast/final/ssba.gds``, sha256
+66e85dbed3a25a4a...), each as::
+
+   signoff run signoff/ssba_fast.toml --only drc --seed N -j 4 --out /var/cache/fast-drc-seedN
+
+with seeds 9 to 16, two at a time beside the release run, 18 to 22
+minutes each. Every draw passed, with no violation outside the rules that
+stock blocks break too.
+
+=======  =======  =======  =============================================
+seed     verdict  new      markers in stock rules, not judged
+                  windows
+=======  =======  =======  =============================================
+default  PASS     60       29,451 in 15 rules
+9        PASS     41       28,225 in 15 rules
+10       PASS     29       27,329 in 15 rules
+11       PASS     25       30,398 in 14 rules
+12       PASS     19       28,667 in 15 rules
+13       PASS     11       29,330 in 13 rules
+14       PASS     11       28,734 in 14 rules
+15       PASS     6        28,958 in 15 rules
+16       PASS     4        29,253 in 15 rules
+=======  =======  =======  =============================================
+
+"New windows" is counted as for release 1.0 (``runs/drc_draws.rst``), with
+``scripts/drc_windows.py --list --die 195.426 140.4 --grid 20 15`` on the
+draws' ``drc`` folders in the table's order. Together the nine draws
+covered 206 of the 300 windows, and one clip of seed 12 could not be
+placed. Of the 94 windows never drawn, 84 lie over the SRAM row (rows 10
+to 14), where the SRAMs are black boxes in every draw, and these ten lie
+elsewhere: c16r0 c0r1 c3r1 c7r1 c10r2 c3r3 c10r5 c12r6 c6r8 c4r9.
+
 Not checked
 -----------
 
-* Only sign-off's one DRC draw of 60 windows ran on the grade's GDS.
+* 94 of the die's 300 DRC windows were not drawn on the grade's GDS (see
+  above).
 * Power and IR drop rest on the SRAM's stated power (1.36 mW each).
 * The bench is release 1.1's, so its gaps (``runs/eco1.rst``) stay.

@@ -179,3 +179,17 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,867
      - ``fast.rst``, ``signoff.csv``
+   * - release-2
+     - 4c18684
+     - release run from an empty build: release-1 rebuilt, the ECO built on
+       it and the grade built from synthesis at 833 ps to GDS; whole
+       sign-off of ``ssba``, ``ssba_eco1`` and ``ssba_fast`` under
+       ``--release`` (all SIGNOFF PASS, lock, goals and record judged,
+       frozen for the last two) and own checks on all three
+     - +21.1 (sign-off, SS, ``ssba_fast`` at 833 ps)
+     - 0
+     - +9.1 ps (FF, ``ssba_fast``)
+     - as release-1, eco1-1 and fast-1
+     - 0 router, 0 DRC
+     - 9,867 (``ssba_fast``)
+     - ``fast.rst``
