@@ -64,3 +64,7 @@ max = 2000
 [[goal]]
 figure = "die_area_um2"
 max = 27500
+
+[[goal]]
+figure = "power_mw"
+max = 48.0
