@@ -7,7 +7,9 @@
 FAST := ssba_fast
 FAST_BUILD := build/$(FAST)
 FAST_LOGS := $(FAST_BUILD)/logs
-FAST_RTL := $(ECO_RTL)
+FAST_SRC := $(FAST_BUILD)/src
+FAST_PATCHES := eco/sram_clock_gate_rtl.patch
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL))
 FAST_SDC := constraints/$(FAST).sdc
 FAST_MODEL_SDC := constraints/$(FAST)_model.sdc
 FAST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FAST_SDC) DESIGN=$(DESIGN) MODEL_SDC=$(FAST_MODEL_SDC)
@@ -33,6 +35,24 @@ fast-route: $(FAST_BUILD)/5_route.odb
 fast-leakage: $(FAST_BUILD)/5_3_leakage.odb
 fast-final: $(addprefix $(FAST_BUILD)/final/$(DESIGN).,def gds v spef png)
 
+# DOUBLY PATCHED COPY (RELEASE 2.1)
+# The ECO's copy with its cases, then the SRAM clock gates on top.
+.PHONY: fast-source
+fast-source: $(FAST_SRC)/ready
+
+$(FAST_BUILD)/src.stamp: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(FAST_PATCHES),$(FAST_PATCHES))
+
+$(FAST_SRC)/ready: $(FAST_BUILD)/src.stamp $(ECO_SRC)/ready
+	@rm -rf $(FAST_SRC)
+	@mkdir -p $(FAST_SRC)
+	@cp -a $(ECO_SRC)/. $(FAST_SRC)/
+	@rm -f $(FAST_SRC)/ready
+	@for patch in $(FAST_PATCHES); do echo "fast: applying $$patch"; patch -s -p1 -d $(FAST_SRC) < $$patch; done
+	@touch $@
+
+$(FAST_RTL): $(FAST_SRC)/ready
+
 # $(call run_fast,SCRIPT,IN,OUT,LOG)
 define run_fast
 	@mkdir -p $(FAST_LOGS)
@@ -41,7 +61,7 @@ define run_fast
 endef
 
 # SYNTHESIS AT 833 PS
-$(FAST_BUILD)/1_synth.stamp: $(ECO_SRC)/ready FORCE
+$(FAST_BUILD)/1_synth.stamp: $(FAST_SRC)/ready FORCE
 	$(call stamp,$(FAST_RTL) $(FAST_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(FAST_BUILD)/1_synth.v: RTL := $(FAST_RTL)
@@ -165,11 +185,16 @@ FAST_CHECK_VARS = LOGS=$(FAST_LOGS) SIMULATION=$(FAST_BUILD)/simulation RESET_RT
 
 .PHONY: fast-own-checks fast-floorplan-check fast-placed-floorplan-check fast-report
 
-fast-own-checks: $(FAST_NETLIST) $(FAST_DEF) $(FAST_BUILD)/5_3_leakage.odb $(ECO_SRC)/ready
+fast-own-checks: $(FAST_NETLIST) $(FAST_DEF) $(FAST_BUILD)/5_3_leakage.odb $(FAST_SRC)/ready
 	$(MAKE) --no-print-directory scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
 		vt-mix vt-mix-selftest insertion insertion-selftest $(FAST_CHECK_VARS)
-	$(MAKE) --no-print-directory fast-floorplan-check
+	$(MAKE) --no-print-directory fast-floorplan-check fast-sram-clock-check
 	python3 scripts/clock_layers.py $(FAST_DEF)
+
+# Each SRAM clock pin behind its own bank's gate, on the final layout.
+.PHONY: fast-sram-clock-check
+fast-sram-clock-check: $(FAST_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 fast/check_sram_clock.py --def $< --selftest
 
 # $(call fast_floorplan_check,DEF,REFERENCE_DEF)
 fast_floorplan_check = python3 fast/check_floorplan.py --def $(1) --netlist $(FAST_BUILD)/1_synth.v --reference $(2)
@@ -225,7 +250,7 @@ endif
 .PHONY: fast-signoff
 
 fast-signoff: $(FAST_BUILD)/synth/$(DESIGN).v $(FAST_DEF) $(FAST_BUILD)/final/$(DESIGN).gds $(FAST_NETLIST) \
-		$(FAST_REFERENCE_DEF) $(ECO_SRC)/ready
+		$(FAST_REFERENCE_DEF) $(FAST_SRC)/ready
 	@signoff run signoff/$(FAST).toml $(SIGNOFF_ARGS) && status=0 || status=$$?; \
 	$(MAKE) --no-print-directory fast-own-checks fast-report || status=1; \
 	exit $$status
@@ -238,6 +263,6 @@ fast-signoff: $(FAST_BUILD)/synth/$(DESIGN).v $(FAST_DEF) $(FAST_BUILD)/final/$(
 fast-early: $(FAST_BUILD)/4_place.def
 	signoff run signoff/$(FAST).toml --early $<
 
-fast-ci: $(ECO_SRC)/ready
+fast-ci: $(FAST_SRC)/ready
 	signoff run signoff/$(FAST).toml --only lock,design
 	$(MAKE) --no-print-directory fast-early fast-placed-floorplan-check

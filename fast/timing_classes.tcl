@@ -58,6 +58,19 @@ dict for {unit pins} $units {
   lappend rows [list $unit {*}[worst_path -from [all_registers -clock_pins] -to $pins]]
 }
 
+# SRAM CLOCK GATES AND READS
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {[string match u_store.* [get_full_name $gate]]} {
+    lappend gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  }
+}
+if {[llength $gate_enables] > 0} {
+  lappend rows [list sram_gate_enable {*}[worst_path -to $gate_enables]]
+}
+lappend rows [list sram_read {*}[worst_path -from $srams]]
+
 set out [open $::env(OUT) w]
 puts $out [join {class slack_ps startpoint endpoint} \t]
 foreach row $rows {
@@ -65,3 +78,19 @@ foreach row $rows {
   puts [format "classes: %-22s %8s  %s -> %s" {*}$row]
 }
 close $out
+
+# SRAM CLOCK PINS
+# Arrival and slew at SS once the tree is built.
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+  set out [open [file rootname $::env(OUT)]_sram_clock.tsv w]
+  puts $out [join {pin arrival_ps slew_ps} \t]
+  foreach sram $srams {
+    set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
+    set arrival [expr {[get_property $pin arrival_max_rise]}]
+    set slew [expr {[get_property $pin slew_max_rise]}]
+    set row [list [get_full_name $pin] [format %.1f $arrival] [format %.1f $slew]]
+    puts $out [join $row \t]
+    puts [format "sram-clock: %-40s arrival %6s ps  slew %6s ps" {*}$row]
+  }
+  close $out
+}

@@ -48,6 +48,9 @@ buffer_ports -inputs -outputs
 # tree put them 70 to 130 ps behind. Each SRAM gets a buffer at the foot of
 # its channel instead, so the tree sees an ordinary sink and balances the time
 # behind it with the registers.
+# The buffer takes its input from the net that the SRAM pin was on, so that a
+# bank's clock gate stays in front of it. A gate is moved beside its buffer,
+# because driving the pin up the empty channel breaks the slew limits.
 set sram_buffer_master [$db findMaster $sram_clock_buffer]
 set buffer_width [$sram_buffer_master getWidth]
 foreach inst [$block getInsts] {
@@ -57,18 +60,29 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm $macro_clock_pin]
   regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank
   lassign [$iterm getAvgXY] ok pin_x pin_y
-  set x [expr {[$inst getOrient] eq "MY" ? $pin_x : $pin_x - $buffer_width}]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set x [expr {$mirrored ? $pin_x : $pin_x - $buffer_width}]
   set y [expr {[[$inst getBBox] yMin] - round(($macro_halo + 1.0) * $dbu)}]
 
+  set pin_net [$iterm getNet]
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram$bank]
   set net [odb::dbNet_create $block clknet_sram$bank]
   $net setSigType CLOCK
   $iterm disconnect
-  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm A] connect $pin_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  if {$pin_net ne $clock_net} {
+    set gate [[$pin_net getFirstOutput] getInst]
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_x [expr {$mirrored ? $x + $buffer_width : $x - $gate_width}]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    puts "cts: SRAM clock of bank $bank through [$gate getName]"
+  }
 }
 global_connect
 detailed_placement
