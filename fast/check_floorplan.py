@@ -58,20 +58,6 @@ def cell_box(master, x, y, orient, macros, units):
 
 
 # DEF SECTIONS
-def section_failures(text, required):
-    failures = []
-    for section in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
-        header = re.search(r"^%s\s+(\d+)\s*;" % section, text, re.M)
-        if header is None:
-            if section in required:
-                failures.append("def: no %s section" % section)
-            continue
-        found = len(release.statements(text, section))
-        if found != int(header.group(1)):
-            failures.append("def: %s declares %s statements, %d were read" % (section, header.group(1), found))
-    return failures
-
-
 def read_rows(text, sites, units):
     pattern = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
                          r"(?:\s+STEP\s+(\d+)\s+(\d+))?\s*;", re.M)
@@ -107,8 +93,8 @@ def read_blockages(text):
 def read_layout(path, sites, required=REQUIRED_SECTIONS):
     with open(path) as handle:
         text = handle.read()
-    failures = section_failures(text, required)
-    design = release.parse_def(text)
+    failures = release.section_failures(text, required)
+    design = release.parse_def(text, path)
     design["rows"] = read_rows(text, sites, design["units"])
     design["blockages"] = read_blockages(text)
     return design, failures
@@ -124,10 +110,10 @@ def read_reference(path):
         end = re.search(r"^END %s\s*$" % section, text, re.M)
         if start and end:
             text = text[:start.start()] + text[end.end():]
-    failures = section_failures(text, ("COMPONENTS", "PINS"))
+    failures = release.section_failures(text, ("COMPONENTS", "PINS"))
     if failures:
         raise ValueError("reference %s: %s" % (path, "; ".join(failures)))
-    return release.parse_def(text)
+    return release.parse_def(text, path)
 
 
 # REFERENCE OUTLINE, SRAMS AND PINS
@@ -190,17 +176,43 @@ def location_um(location, units):
 
 
 # DENSITY BY WINDOW
-def merged_length(intervals, left, right):
-    total = 0
-    edge = left
-    for start, end in sorted(intervals):
-        start, end = max(start, edge), min(end, right)
-        if end > start:
-            total += end - start
-            edge = end
-    return total
+def free_segments(row, blocked):
+    x0, y0, x1, y1 = row
+    segments = []
+    edge = x0
+    for start, end in sorted((box[0], box[2]) for box in blocked if box[1] < y1 and box[3] > y0):
+        if min(start, x1) > edge:
+            segments.append((edge, min(start, x1)))
+        edge = max(edge, end)
+    if x1 > edge:
+        segments.append((edge, x1))
+    return segments
 
 
+def window_origins(low, high, window):
+    grid = range(low // window * window, high, window)
+    return sorted(set(grid) | {low, max(low, high - window)})
+
+
+def overlaps(origins, window, low, high):
+    found = []
+    for index, origin in enumerate(origins):
+        overlap = min(high, origin + window) - max(low, origin)
+        if overlap > 0:
+            found.append((index, overlap))
+    return found
+
+
+def holding(origins, window, point):
+    return [index for index, origin in enumerate(origins) if origin <= point < origin + window]
+
+
+# Windows lie on a grid from the die origin, with one more column and row
+# flush with each end of the free rows, so that the east edge of the core and
+# the strip under the SRAM row are measured in whole windows. A row under a
+# blockage or macro gives no room, because no cell can be placed in it. Each
+# row counts in every window that holds its lower edge, and each cell in every
+# window that holds its lower-left corner, as in the placement stage.
 def window_density(design, macros, window_um):
     units = design["units"]
     window = round(window_um * units)
@@ -209,19 +221,22 @@ def window_density(design, macros, window_um):
     for name, (master, x, y, orient) in design["components"].items():
         if master in macros and macros[master]["block"] and x is not None:
             blocked.append(cell_box(master, x, y, orient, macros, units))
+    rows = [(row[1], row[3], free_segments(row, blocked)) for row in design["rows"]]
+    rows = [row for row in rows if row[2]]
+    if not rows:
+        return {}, 0, [], window
+    x_origins = window_origins(min(row[2][0][0] for row in rows), max(row[2][-1][1] for row in rows), window)
+    y_origins = window_origins(min(row[0] for row in rows), max(row[1] for row in rows), window)
 
-    # Each row counts in the window of its lower edge, and each cell in the
-    # window of its lower-left corner, as in the placement stage.
     room = defaultdict(int)
-    for x0, y0, x1, y1 in design["rows"]:
-        covers = [(box[0], box[2]) for box in blocked if box[1] < y1 and box[3] > y0]
-        column = x0 // window
-        while column * window < x1:
-            left, right = max(x0, column * window), min(x1, (column + 1) * window)
-            room[(column, y0 // window)] += (right - left - merged_length(covers, left, right)) * (y1 - y0)
-            column += 1
+    for y0, y1, segments in rows:
+        for row_index in holding(y_origins, window, y0):
+            for start, end in segments:
+                for column, width in overlaps(x_origins, window, start, end):
+                    room[(column, row_index)] += width * (y1 - y0)
 
     used = defaultdict(int)
+    cells = []
     unplaced = []
     for name, (master, x, y, orient) in design["components"].items():
         if UNCOUNTED.match(master) or master not in macros or macros[master]["block"]:
@@ -230,12 +245,19 @@ def window_density(design, macros, window_um):
             unplaced.append(name)
             continue
         box = cell_box(master, x, y, orient, macros, units)
-        used[(x // window, y // window)] += (box[2] - box[0]) * (box[3] - box[1])
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        keys = [(column, row_index) for row_index in holding(y_origins, window, y)
+                for column in holding(x_origins, window, x)]
+        for key in keys:
+            used[key] += area
+        cells.append((area, keys))
 
     # Windows with less than half their area free in rows are left out, as in
     # the placement stage, because one cell there reads as a high density.
-    checked = {key: (used.get(key, 0), area) for key, area in room.items() if area >= window * window / 2}
-    return checked, used, unplaced, window
+    judged = {key for key, area in room.items() if area >= window * window / 2}
+    checked = {(x_origins[key[0]], y_origins[key[1]]): (used.get(key, 0), room[key]) for key in judged}
+    outside = sum(area for area, keys in cells if not judged.intersection(keys))
+    return checked, outside, unplaced, window
 
 
 def density_check(design, macros):
@@ -244,7 +266,7 @@ def density_check(design, macros):
     units = design["units"]
     if not design["rows"]:
         return ["density: no ROW statements"], notes, {}
-    checked, used, unplaced, window = window_density(design, macros, WINDOW_UM)
+    checked, outside, unplaced, window = window_density(design, macros, WINDOW_UM)
     if unplaced:
         failures.append("density: %d counted cells are not placed, such as %s" % (len(unplaced), sorted(unplaced)[0]))
     if not checked:
@@ -253,7 +275,7 @@ def density_check(design, macros):
 
     def shown(key):
         cells, area = checked[key]
-        x, y = key[0] * window, key[1] * window
+        x, y = key
         return "%.1f %% at (%s %s) to (%s %s) um" % (100.0 * cells / area, um(x, units), um(y, units),
                                                      um(x + window, units), um(y + window, units))
 
@@ -268,10 +290,7 @@ def density_check(design, macros):
     else:
         notes.append("densest %.0f um window %s, %d windows at most %.0f %%" % (
             WINDOW_UM, shown(densest), len(checked), 100 * DENSITY_LIMIT))
-    outside = sum(area for key, area in used.items() if key not in checked)
-    total = sum(used.values())
-    notes.append("counted cells %.1f um2, %.1f um2 of them in windows under half covered by rows, not checked" % (
-        total / units ** 2, outside / units ** 2))
+    notes.append("%.1f um2 of counted cells in no window that is half free, not checked" % (outside / units ** 2))
     return failures, notes, checked
 
 
@@ -369,30 +388,34 @@ def move_pin_north(text, pin, step):
     return text[:match.start(1)] + str(int(match.group(1)) + step) + text[match.end(1):]
 
 
-def crowd(text, design, checked, macros):
+def crowd(text, design, checked, macros, target, anchor):
     units = design["units"]
-    target = max(checked, key=lambda key: checked[key][0] / checked[key][1])
-    cells, area = checked[target]
     window = round(WINDOW_UM * units)
-    anchor = None
-    candidates = []
-    for name, (master, x, y, orient) in sorted(design["components"].items()):
-        if UNCOUNTED.match(master) or master not in macros or macros[master]["block"] or x is None:
-            continue
-        if (x // window, y // window) == target:
-            anchor = anchor or (x, y)
-        else:
-            candidates.append((name, master))
-    if anchor is None:
-        raise ValueError("the densest window holds no cell")
-
+    cells, area = checked[target]
+    x, y = target
+    if not (x <= anchor[0] < x + window and y <= anchor[1] < y + window):
+        raise ValueError("anchor %s is outside the window at %s" % (box_um(anchor, units), box_um(target, units)))
     moves = {}
-    for name, master in candidates:
+    for name, (master, cell_x, cell_y, orient) in sorted(design["components"].items()):
         if cells > (DENSITY_LIMIT + 0.05) * area:
             break
+        if UNCOUNTED.match(master) or master not in macros or macros[master]["block"] or cell_x is None:
+            continue
+        if x <= cell_x < x + window and y <= cell_y < y + window:
+            continue
         moves[name] = anchor
         cells += round(macros[master]["width"] * units) * round(macros[master]["height"] * units)
+    if cells <= (DENSITY_LIMIT + 0.05) * area:
+        raise ValueError("too few cells to crowd the window at %s" % box_um(target, units))
     return move_components(text, moves), len(moves)
+
+
+def add_blockage(text, box):
+    header = re.search(r"^BLOCKAGES\s+(\d+)\s*;", text, re.M)
+    if not header:
+        raise ValueError("no BLOCKAGES section")
+    line = "\n    - PLACEMENT RECT ( %d %d ) ( %d %d ) ;" % box
+    return text[:header.start(1)] + str(int(header.group(1)) + 1) + text[header.end(1):header.end()] + line + text[header.end():]
 
 
 def cut_chain(text, design, settings):
@@ -443,9 +466,26 @@ def selftest(def_path, context):
     bank3 = sram_banks(design, master_name)[3][0]
     pin = next(name for name in sorted(design["pins"]) if name.startswith("re_"))
 
-    def crowded():
-        corrupted, count = crowd(text, design, checked, macros)
-        return corrupted, "%d cells moved into the densest window" % count
+    # Cells are also crowded into the top rows under the SRAM row and the last
+    # 2 um at the east edge, strips that a window grid from the die origin
+    # leaves out.
+    window = round(WINDOW_UM * units)
+    densest = max(checked, key=lambda key: checked[key][0] / checked[key][1])
+    north = max(key[1] for key in checked)
+    east = max(key[0] for key in checked)
+    under_row = max((key for key in checked if key[1] == north), key=lambda key: checked[key][0] / checked[key][1])
+    east_edge = max((key for key in checked if key[0] == east), key=lambda key: checked[key][0] / checked[key][1])
+
+    def crowded(target, anchor, where):
+        def build():
+            corrupted, count = crowd(text, design, checked, macros, target, anchor)
+            return corrupted, "%d cells moved to (%s %s) um %s" % (count, um(anchor[0], units), um(anchor[1], units), where)
+        return build
+
+    def blocked():
+        x, y = densest
+        box = (x, y, x + window, y + window // 5)
+        return add_blockage(text, box), "blockage %s um over the lower fifth of the densest window" % box_um(box, units)
 
     def cut():
         corrupted, flop = cut_chain(text, design, settings)
@@ -456,12 +496,21 @@ def selftest(def_path, context):
         ("%s moved north by one row" % pin, "pins: %s " % pin, lambda: (move_pin_north(text, pin, row_height), "")),
         ("bank 3 moved east by one site", "srams: bank 3 ",
          lambda: (move_components(text, {bank3[0]: (bank3[1] + site_width, bank3[2])}), "")),
-        ("cells crowded", "density: ", crowded),
         ("scan chain cut", "chains: ", cut),
     ]
-    if not DENSITY_JUDGED:
-        cases = [case for case in cases if case[0] != "cells crowded"]
-        print("selftest: cells crowded: not tried, density is reported here and judged on the placed layout")
+    density_cases = [
+        ("cells crowded", "density: ", crowded(densest, (densest[0] + window // 2, densest[1] + window // 2),
+                                               "in the densest window")),
+        ("cells crowded under the SRAM row", "density: ",
+         crowded(under_row, (under_row[0] + window // 2, under_row[1] + window - 4 * row_height), "in the top window row")),
+        ("cells crowded at the east edge", "density: ",
+         crowded(east_edge, (east_edge[0] + window - round(2 * units), east_edge[1] + window // 2), "in the east window column")),
+        ("placement blockage added", "density: ", blocked),
+    ]
+    if DENSITY_JUDGED:
+        cases += density_cases
+    else:
+        print("selftest: %d density cases: not tried, density is reported here and judged on the placed layout" % len(density_cases))
 
     folder = tempfile.mkdtemp(prefix="fast_check_floorplan.")
     status = 0

@@ -44,6 +44,10 @@ def read_settings(path):
     return settings
 
 
+class ReadError(ValueError):
+    pass
+
+
 def read_lefs(paths):
     macros = {}
     sites = {}
@@ -51,7 +55,7 @@ def read_lefs(paths):
         name = None
         kind = None
         with open(path) as handle:
-            for line in handle:
+            for number, line in enumerate(handle, 1):
                 words = line.split()
                 if not words:
                     continue
@@ -60,7 +64,10 @@ def read_lefs(paths):
                     if kind == "MACRO":
                         macros[name] = {"width": 0.0, "height": 0.0, "block": False}
                 elif words[0] == "SIZE" and name and len(words) >= 4:
-                    size = (float(words[1]), float(words[3]))
+                    try:
+                        size = (float(words[1]), float(words[3]))
+                    except ValueError:
+                        raise ReadError("%s line %d: SIZE of %s can't be read" % (path, number, name)) from None
                     if kind == "MACRO":
                         macros[name]["width"], macros[name]["height"] = size
                     else:
@@ -102,21 +109,78 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def statements(text, section):
+# DEF READING
+DEF_SECTIONS = ("COMPONENTS", "PINS", "BLOCKAGES", "NETS")
+REQUIRED_SECTIONS = ("COMPONENTS", "PINS", "NETS", "ROW")
+
+
+def section_statements(text, section):
     match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
     if not match:
         return []
-    return [part.split() for part in match.group(1).split(";") if part.strip().startswith("-")]
+    found = []
+    offset = match.start(1)
+    for part in match.group(1).split(";"):
+        if part.strip().startswith("-"):
+            found.append((offset + len(part) - len(part.lstrip()), part.split()))
+        offset += len(part) + 1
+    return found
 
 
-def parse_def(text):
+def statements(text, section):
+    return [words for offset, words in section_statements(text, section)]
+
+
+def line_of(text, offset):
+    return text.count("\n", 0, offset) + 1
+
+
+# A section that is missing or cut short would otherwise read as empty, and
+# an empty NETS section passes when chains are not required.
+def section_failures(text, required=REQUIRED_SECTIONS):
+    failures = []
+    for section in DEF_SECTIONS:
+        header = re.compile(r"^%s\s+(\d+)\s*;" % section, re.M).search(text)
+        if header is None:
+            if section in required:
+                failures.append("def: no %s section" % section)
+            continue
+        if not re.compile(r"^END %s\s*$" % section, re.M).search(text, header.end()):
+            failures.append("def: %s at line %d has no END %s" % (section, line_of(text, header.start()), section))
+            continue
+        found = len(section_statements(text, section))
+        if found != int(header.group(1)):
+            failures.append("def: %s declares %s statements, %d were read" % (section, header.group(1), found))
+    if "ROW" in required and not re.search(r"^ROW\s", text, re.M):
+        failures.append("def: no ROW statements")
+    if not re.search(r"^END DESIGN\s*$", text, re.M):
+        failures.append("def: no END DESIGN, the file is cut short")
+    return failures
+
+
+def read_section(text, section, path, read):
+    for offset, words in section_statements(text, section):
+        try:
+            read(words)
+        except (ValueError, IndexError) as error:
+            raise ReadError("%s line %d: %s statement can't be read (%s: %s)" % (
+                path, line_of(text, offset), section, type(error).__name__, error)) from None
+
+
+def parse_def(text, path="DEF"):
     design = {}
-    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    design["die"] = die
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise ReadError("%s: no UNITS DISTANCE MICRONS statement" % path)
+    design["units"] = int(units.group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        raise ReadError("%s: no DIEAREA statement with two corners" % path)
+    design["die"] = [int(value) for value in die.groups()]
 
     components = {}
-    for words in statements(text, "COMPONENTS"):
+
+    def read_component(words):
         name, master = unescape(words[1]), words[2]
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "FIRM", "COVER"):
@@ -124,25 +188,31 @@ def parse_def(text):
                 break
         else:
             components[name] = (master, None, None, None)
+
+    read_section(text, "COMPONENTS", path, read_component)
     design["components"] = components
 
     pins = {}
-    for words in statements(text, "PINS"):
+
+    def read_pin(words):
         name = unescape(words[1])
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
         if use in ("POWER", "GROUND"):
-            continue
+            return
         layers = {words[index + 1] for index, word in enumerate(words) if word == "LAYER"}
         location = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "COVER"):
                 location = (int(words[index + 2]), int(words[index + 3]))
         pins[name] = (layers, location)
+
+    read_section(text, "PINS", path, read_pin)
     design["pins"] = pins
 
     nets = {}
     wire_layers = defaultdict(set)
-    for words in statements(text, "NETS"):
+
+    def read_net(words):
         name = unescape(words[1])
         connections = []
         index = 2
@@ -153,6 +223,8 @@ def parse_def(text):
         for position, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
                 wire_layers[name].add(words[position + 1])
+
+    read_section(text, "NETS", path, read_net)
     design["nets"] = nets
     design["wire_layers"] = wire_layers
     return design
@@ -272,44 +344,14 @@ def check(design, settings, macros, sites, netlist, chains_required):
         failures.append("routing: %d signal nets use M8 or above, such as %s" % (len(above), above[0]))
 
     # Scan chains
-    flop_pattern = re.compile(settings["scan_flop_pattern"])
-    flops = {name for name, (master, *_rest) in components.items() if flop_pattern.search(master)}
-    net_of = {}
-    direct_loads = defaultdict(list)
-    repeaters = defaultdict(list)
-    port_of = {}
-    for net, connections in design["nets"].items():
-        for owner, pin in connections:
-            net_of[(owner, pin)] = net
-            if pin == "SI" and owner in flops:
-                direct_loads[net].append(owner)
-            elif pin == "A" and owner in components and REPEATER.match(components[owner][0]):
-                repeaters[net].append(owner)
-            elif owner == "PIN":
-                port_of[net] = pin
-
-    # Timing repair may put buffers or inverters into a chain, so a chain
-    # is followed through repeaters to the next scan input or scan output.
-    def reach(net):
-        found = list(direct_loads.get(net, []))
-        ports = [port_of[net]] if net in port_of else []
-        pending = list(repeaters.get(net, []))
-        while pending:
-            repeater = pending.pop()
-            out = net_of.get((repeater, "Y"))
-            if out is None:
-                continue
-            found.extend(direct_loads.get(out, []))
-            if out in port_of:
-                ports.append(port_of[out])
-            pending.extend(repeaters.get(out, []))
-        return found, ports
+    scan = scan_nets(design, settings)
+    flops, net_of, direct_loads, repeaters = scan["flops"], scan["net_of"], scan["direct_loads"], scan["repeaters"]
 
     loads = {}
     scan_in_nets = [net_of.get(("PIN", "scan_in[%d]" % chain)) for chain in range(CHAIN_COUNT)]
     for net in set(net_of.values()):
         if net in direct_loads or net in repeaters:
-            loads[net] = reach(net)[0]
+            loads[net] = scan_reach(scan, net)[0]
     if not any(loads.get(net) for net in scan_in_nets):
         if chains_required:
             failures.append("chains: not stitched")
@@ -323,7 +365,7 @@ def check(design, settings, macros, sites, netlist, chains_required):
         net = scan_in_nets[chain]
         end = net_of.get(("PIN", "scan_out[%d]" % chain))
         length = 0
-        while net is not None and "scan_out[%d]" % chain not in reach(net)[1]:
+        while net is not None and "scan_out[%d]" % chain not in scan_reach(scan, net)[1]:
             owners = loads.get(net, [])
             if len(owners) != 1:
                 failures.append("chains: chain %d has %d scan inputs on net %s after %d flops" % (chain, len(owners), net, length))
@@ -335,7 +377,7 @@ def check(design, settings, macros, sites, netlist, chains_required):
             seen.add(flop)
             length += 1
             net = net_of.get((flop, "QN"))
-        if net is None or end is None or "scan_out[%d]" % chain not in reach(net)[1]:
+        if net is None or end is None or "scan_out[%d]" % chain not in scan_reach(scan, net)[1]:
             failures.append("chains: chain %d does not reach scan_out[%d]" % (chain, chain))
         lengths.append(length)
     missing = flops - seen
@@ -351,10 +393,62 @@ def check(design, settings, macros, sites, netlist, chains_required):
     return failures, notes
 
 
+def scan_nets(design, settings):
+    components = design["components"]
+    flop_pattern = re.compile(settings["scan_flop_pattern"])
+    scan = {
+        "flops": {name for name, (master, *_rest) in components.items() if flop_pattern.search(master)},
+        "net_of": {},
+        "direct_loads": defaultdict(list),
+        "repeaters": defaultdict(list),
+        "port_of": {},
+    }
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            scan["net_of"][(owner, pin)] = net
+            if pin == "SI" and owner in scan["flops"]:
+                scan["direct_loads"][net].append(owner)
+            elif pin == "A" and owner in components and REPEATER.match(components[owner][0]):
+                scan["repeaters"][net].append(owner)
+            elif owner == "PIN":
+                scan["port_of"][net] = pin
+    return scan
+
+
+# Timing repair may put buffers or inverters into a chain, so a chain is
+# followed through repeaters to the next scan input or scan output.
+def scan_reach(scan, net):
+    direct_loads, repeaters, port_of, net_of = scan["direct_loads"], scan["repeaters"], scan["port_of"], scan["net_of"]
+    found = list(direct_loads.get(net, []))
+    ports = [port_of[net]] if net in port_of else []
+    pending = list(repeaters.get(net, []))
+    while pending:
+        repeater = pending.pop()
+        out = net_of.get((repeater, "Y"))
+        if out is None:
+            continue
+        found.extend(direct_loads.get(out, []))
+        if out in port_of:
+            ports.append(port_of[out])
+        pending.extend(repeaters.get(out, []))
+    return found, ports
+
+
 def run(def_path, settings, macros, sites, netlist, chains_required, quiet=False):
-    with open(def_path) as handle:
-        design = parse_def(handle.read())
-    failures, notes = check(design, settings, macros, sites, netlist, chains_required)
+    failures = []
+    notes = []
+    try:
+        with open(def_path) as handle:
+            text = handle.read()
+        failures = section_failures(text)
+        design = parse_def(text, def_path)
+    except ReadError as error:
+        failures.append("def: %s" % error)
+    except (OSError, UnicodeDecodeError) as error:
+        failures.append("def: %s can't be read (%s)" % (def_path, error))
+    else:
+        check_failures, notes = check(design, settings, macros, sites, netlist, chains_required)
+        failures += check_failures
     if not quiet:
         for note in notes:
             print("ok: %s" % note)
@@ -363,10 +457,10 @@ def run(def_path, settings, macros, sites, netlist, chains_required, quiet=False
     return failures
 
 
-def selftest(def_path, settings, macros, sites, netlist):
+def selftest(def_path, settings, macros, sites, netlist, command):
     with open(def_path) as handle:
         text = handle.read()
-    design = parse_def(text)
+    design = parse_def(text, def_path)
     if run(def_path, settings, macros, sites, netlist, True):
         print("selftest: the given layout fails, so the corrupted copies prove nothing")
         return 1
@@ -389,33 +483,93 @@ def selftest(def_path, settings, macros, sites, netlist):
 
     escaped = re.sub(r"([\[\]])", r"\\\1", bank0)
     cell_escaped = re.sub(r"([\[\]])", r"\\\1", cell)
+
+    def turned():
+        return replace_line(text, "- %s " % escaped, lambda line: line.replace(") FN ;", ") N ;")), ""
+
+    def moved():
+        return replace_line(text, "- %s " % cell_escaped,
+                            lambda line: re.sub(r"PLACED \( -?\d+ -?\d+ \)", "PLACED ( %d %d )" % (odd[1] - 2000, odd[2] + 1000), line)), ""
+
+    def cut():
+        corrupted, flop = cut_chain(text, design, settings)
+        return corrupted, "SI of %s removed" % flop
+
+    def cut_short():
+        start, end = section_span(text, "NETS")
+        middle = text.index("\n", (start + end) // 2)
+        return text[:middle], "ends at line %d" % line_of(text, middle)
+
+    def garbled():
+        corrupted = replace_line(text, "- %s " % cell_escaped,
+                                 lambda line: re.sub(r"PLACED \( (-?\d+) ", r"PLACED ( \1x ", line))
+        return corrupted, "line %d" % line_of(text, text.index("- %s " % cell_escaped))
+
+    # Each case is (label, expected failure, builder, chains required). The
+    # section cases run as with --no-chains, where the chain check does not
+    # notice a missing NETS section.
     cases = [
-        ("bank 0 turned to R0", "srams: bank 0",
-         replace_line(text, "- %s " % escaped, lambda line: line.replace(") FN ;", ") N ;"))),
-        ("%s moved to the east edge" % pin, "pins: %s" % pin, move_pin(text, pin, ux)),
-        ("%s moved into channel 0" % cell, "srams: ",
-         replace_line(text, "- %s " % cell_escaped,
-                      lambda line: re.sub(r"PLACED \( -?\d+ -?\d+ \)", "PLACED ( %d %d )" % (odd[1] - 2000, odd[2] + 1000), line))),
-        ("first scan input of chain 0 cut", "chains: ",
-         re.sub(r"(- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ SI \)", r"\1", text)),
+        ("bank 0 turned to R0", "srams: bank 0", turned, True),
+        ("%s moved to the east edge" % pin, "pins: %s" % pin, lambda: (move_pin(text, pin, ux), ""), True),
+        ("%s moved into channel 0" % cell, "srams: ", moved, True),
+        ("chain 0 cut between two scan flops", "chains: chain 0 has 0 scan inputs", cut, True),
+        ("COMPONENTS section removed", "def: no COMPONENTS section", lambda: (drop_section(text, "COMPONENTS"), ""), False),
+        ("PINS section removed", "def: no PINS section", lambda: (drop_section(text, "PINS"), ""), False),
+        ("NETS section removed", "def: no NETS section", lambda: (drop_section(text, "NETS"), ""), False),
+        ("ROW statements removed", "def: no ROW statements",
+         lambda: (re.sub(r"^ROW\s[^\n]*\n", "", text, flags=re.M), ""), False),
+        ("file cut short in NETS", "def: no END DESIGN", cut_short, False),
+        ("DIEAREA removed", "def: {path}: no DIEAREA",
+         lambda: (re.sub(r"^DIEAREA[^\n]*\n", "", text, flags=re.M), ""), False),
     ]
 
     folder = tempfile.mkdtemp(prefix="check_floorplan.")
+    path = os.path.join(folder, "corrupted.def")
     status = 0
     try:
-        for label, expected, corrupted in cases:
-            path = os.path.join(folder, "corrupted.def")
+        for label, expected, build, chains_required in cases:
+            expected = expected.replace("{path}", path)
+            try:
+                corrupted, detail = build()
+            except (ValueError, KeyError, IndexError) as error:
+                print("selftest: %s: NOT caught (the copy can't be made: %s)" % (label, error))
+                status = 1
+                continue
+            if detail:
+                label = "%s, %s" % (label, detail)
+            if corrupted == text:
+                print("selftest: %s: NOT caught (the copy is unchanged)" % label)
+                status = 1
+                continue
             with open(path, "w") as handle:
                 handle.write(corrupted)
-            failures = run(path, settings, macros, sites, netlist, True, quiet=True)
+            failures = run(path, settings, macros, sites, netlist, chains_required, quiet=True)
             caught = [failure for failure in failures if failure.startswith(expected)]
             if caught:
                 print("selftest: %s: caught (%s)" % (label, caught[0]))
             else:
                 print("selftest: %s: NOT caught" % label)
                 status = 1
+
+        # A parse error must end the command with a failure that names the
+        # file and line, never with a traceback, so this case runs the check
+        # as a command.
+        corrupted, detail = garbled()
+        with open(path, "w") as handle:
+            handle.write(corrupted)
+        result = subprocess.run(command + ["--def", path, "--no-chains"], capture_output=True, text=True)
+        wanted = "FAIL: def: %s %s: COMPONENTS statement" % (path, detail)
+        caught = [line for line in result.stdout.splitlines() if line.startswith(wanted)]
+        label = "x of %s garbled, %s" % (cell, detail)
+        if result.returncode == 1 and caught and "Traceback" not in result.stderr:
+            print("selftest: %s: caught, exit 1 (%s)" % (label, caught[0][len("FAIL: "):]))
+        else:
+            print("selftest: %s: NOT caught (exit %d)" % (label, result.returncode))
+            print(result.stdout + result.stderr)
+            status = 1
     finally:
         shutil.rmtree(folder)
+    print("floorplan selftest: %s" % ("FAIL" if status else "PASS"))
     return status
 
 
@@ -428,6 +582,51 @@ def move_pin(text, pin, x):
     if not match:
         raise ValueError("pin %s not found" % pin)
     return text[:match.start()] + match.group(1) + str(x) + match.group(3) + "W" + text[match.end():]
+
+
+def section_span(text, section):
+    start = re.search(r"^%s\s+\d+\s*;" % section, text, re.M)
+    end = re.search(r"^END %s\s*$" % section, text, re.M)
+    if not start or not end:
+        raise ValueError("no %s section" % section)
+    return start.end(), end.start()
+
+
+def drop_section(text, section):
+    start = re.search(r"^%s\s+\d+\s*;" % section, text, re.M)
+    end = re.search(r"^END %s\s*\n" % section, text, re.M)
+    if not start or not end:
+        raise ValueError("no %s section" % section)
+    return text[:start.start()] + text[end.end():]
+
+
+def raw_pattern(name):
+    # DEF escapes brackets and some other characters in instance names.
+    return "".join(character if character.isalnum() or character == "_" else r"\\?" + re.escape(character)
+                   for character in name)
+
+
+# The cut is made in the middle of chain 0, traced through repeaters as the
+# check traces it, so that a hold buffer at the head of a routed chain does
+# not take the cut.
+def cut_chain(text, design, settings):
+    scan = scan_nets(design, settings)
+    chain = []
+    net = scan["net_of"].get(("PIN", "scan_in[0]"))
+    while net is not None:
+        found, ports = scan_reach(scan, net)
+        if "scan_out[0]" in ports or len(found) != 1 or found[0] in chain:
+            break
+        chain.append(found[0])
+        net = scan["net_of"].get((found[0], "QN"))
+    if len(chain) < 3:
+        raise ValueError("chain 0 traced to %d flops only" % len(chain))
+    flop = chain[len(chain) // 2]
+    start, end = section_span(text, "NETS")
+    nets, count = re.subn(r"\(\s*%s\s+SI\s*\)[ \t]*" % raw_pattern(flop), "", text[start:end])
+    if count != 1:
+        raise ValueError("%d SI connections of %s" % (count, flop))
+    return text[:start] + nets + text[end:], flop
 
 
 def main():
@@ -451,13 +650,20 @@ def main():
     except (OSError, subprocess.CalledProcessError) as error:
         print("FAIL: the settings can't be read with tclsh: %s" % error)
         return 1
-    lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
-    macros, sites = read_lefs(lefs)
-    netlist = netlist_area(args.netlist, macros)
 
-    if args.selftest:
-        return selftest(args.def_path, settings, macros, sites, netlist)
-    failures = run(args.def_path, settings, macros, sites, netlist, not args.no_chains)
+    # Any other error in reading counts as a failure, never as a pass.
+    try:
+        lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
+        macros, sites = read_lefs(lefs)
+        netlist = netlist_area(args.netlist, macros)
+        if args.selftest:
+            command = [sys.executable, os.path.abspath(__file__), "--netlist", args.netlist, "--settings", args.settings]
+            return selftest(args.def_path, settings, macros, sites, netlist, command)
+        failures = run(args.def_path, settings, macros, sites, netlist, not args.no_chains)
+    except Exception as error:
+        print("FAIL: %s: %s" % (type(error).__name__, error))
+        print("floorplan check: FAIL")
+        return 1
     print("floorplan check: %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
