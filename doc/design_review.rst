@@ -405,3 +405,75 @@ files.
        grid stays unless the measured drop says otherwise.
      - sign-off ``ir`` of ``ssba_fast``: 1.02% on VDD and 0.89% on VSS
        (run fast-1), with the grid unchanged
+
+SRAM clock gating of the 1.2 GHz grade
+--------------------------------------
+
+The plan of release 2.1 (one clock gate per SRAM bank of ``ssba_fast``)
+was reviewed by one reviewer with no part in it, who read the requirements,
+the plan, the released store, SRAM and clock-gate RTL, the grade's
+constraints and tree stage, and the kit's SRAM and gate views. The change
+was worked through reads and writes, reset, back-pressure, shift and
+capture, and the power, enable, hold, insertion and IR budgets. The cycle
+behaviour was found unchanged, because a disabled SRAM holds its read data
+and the bank mux reads a bank only in the cycle after its read. Each
+finding's fix is in the specification's section "SRAM clock gating
+(release 2.1)" and the grade's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The tree stage disconnects each SRAM clock pin and ties the new
+       BUFx12f's input to the root clock net. On the patched netlist the
+       gate would then drive nothing and every SRAM would still see every
+       edge. The bench, gate-level runs and equivalence would all pass,
+       since ``ce_in`` carries the same enable, and only power would stay
+       at about 64.5 mW.
+     - serious
+     - The buffer takes its input from the net that the SRAM pin was on.
+       The order is gate, buffer, SRAM. In release 1.0 that net is the
+       root net, so release-1 rebuilds unchanged.
+     - ``fast/check_sram_clock.py`` on the final layout (``make
+       fast-own-checks``), which fails on release 2.0's layout and on a
+       copy with a buffer tied past its gate; sign-off ``power`` and
+       ``goals`` of ``ssba_fast`` (run fast-2); release-1 and eco1-1
+       final DEF sha256 32680c0c and 37490438 after the change
+   * - P2
+     - A gate on the row's south side driving the SRAM clock pin at the
+       north end of the empty 42 um channel (about 31 fF) gives an ICGx1
+       about 148 ps delay and 316 ps slew at SS, beyond the SRAM's 227 ps
+       transition limit and the clock slew limit.
+     - serious
+     - The gate drives only the buffer at the foot of the channel and is
+       placed beside it. The buffer drives the channel as in release 2.0.
+     - SRAM pin arrival and slew at the tree stage
+       (``build/ssba_fast/reports/classes_cts_sram_clock.tsv``, run
+       fast-2); sign-off ``clocks`` and ``electrical`` of ``ssba_fast``
+   * - P3
+     - The enable budget was stated against ``ce_in``'s 50 ps setup. The
+       budget is the gate's own enable setup from the gate's clock pin,
+       and the SRAM pin now follows that point by the gate and the
+       buffer, which the SRAM paths pay for.
+     - minor
+     - Budget stated from the gate's clock pin. SRAM pin arrival recorded
+       at the tree stage. Decode from earlier registers kept as the
+       fallback, not needed.
+     - the ``sram_gate_enable`` and ``sram_read`` classes of the worst-path
+       report at placement, after the tree and final (``make
+       fast-classes``, run fast-2, ``runs/fast_gating.rst``)
+   * - P4
+     - The plan's 15 to 25% duty contradicted its own one-bank-in-eight
+       reads.
+     - minor
+     - From the schedule, 1,528 read and 200 write bank-cycles in
+       8 x 1,647 (13.1%), saving about 22.4 mW. The 48 mW goal stands.
+     - the record of release 2.0's power (``runs/fast_power.rst``), which
+       counts the enables in the workload run; sign-off ``power`` of
+       ``ssba_fast`` (run fast-2)

@@ -97,6 +97,35 @@ rule, in its copy of ``constraints/ssba_fast_chip.sdc``. Shift stays at
 * Leakage at TT 25 C is 88.5 uW for the standard cells (65.3 uW in release
   1.1), since 33% of the cells stay LVT or SLVT.
 
+Release 2.1: SRAM clock gating of the grade
+-------------------------------------------
+
+Release 2.1 replaces release 2.0's ``ssba_fast`` in the same place. The
+ports, pin positions, layers and order, the outline, the supply straps,
+the budgets of release 2.0 and every port's cycle behaviour are unchanged,
+and sign-off's ``frozen`` check holds them to release-1's final DEF as
+before. Inside, each SRAM bank's clock runs only in the cycles that the
+bank is read or written (specification, "SRAM clock gating (release
+2.1)"). What the chip sees change is power and the timing views, which must
+be taken again from ``build/ssba_fast/handoff/``. The figures are from run
+fast-2 (``runs/fast_gating.rst``).
+
+* Power on the workload is 41.4 mW at TT (release 2.0: 64.5 mW), an
+  estimate that rests on the SRAM's view. The SRAMs' part is 15.1 mW
+  (37.8 mW). The static IR drop is 0.95% on VDD and 0.89% on VSS.
+* In shift every bank is clocked as in release 2.0, so the chip's test
+  power during scan is release 2.0's.
+* The models ask 161.1 ps of setup at ``res_tready`` at SS (170.7 ps in
+  release 2.0) and give ``res_*`` a clock to output of 465.1 ps from the
+  ``clk`` pin (481.4 ps).
+* Insertion from the rising edge at ``clk`` with no derate is 145.0 to
+  173.2 ps at SS and 93.1 to 119.7 ps at FF (block, OpenSTA), against
+  142.1 to 167.9 and 93.2 to 115.1 ps in release 2.0. The chip's balance
+  of the two analyzer copies against the FFT engine moves by about 5 ps.
+* On the hand-off views the block's constraints give +15.5 ps of setup
+  and +27.6 ps of hold in ``func`` at SS, and +12.1 ps of hold in
+  ``shift`` at FF.
+
 Views
 -----
 

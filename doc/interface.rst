@@ -168,6 +168,23 @@ the ingest, the passes and the report, the drop count and the record
 number. It does not clear the SRAM contents, which are rewritten before they
 are read.
 
+SRAM clocking in the 1.2 GHz grade
+----------------------------------
+
+From release 2.1 the grade ``ssba_fast`` stops each SRAM bank's clock in
+the cycles that the bank is neither read nor written. Nothing changes at the
+pins: ports, pin positions, the cycle behaviour of every port and the
+record are release 2.0's. What the chip sees change is power and the
+timing views.
+
+* In functional operation a bank is clocked only when enabled (about 12%
+  of the cycles on the workload), and the workload power at TT is at most
+  48.0 mW, an estimate.
+* During shift (``scan_en`` high) every bank is clocked, as in release 2.0,
+  and the SRAM contents after a shift are undefined.
+* From the third edge of a reset until the first write, no bank is
+  clocked. Reset does not clear the contents.
+
 Registers
 ---------
 

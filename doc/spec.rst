@@ -569,3 +569,56 @@ area goal are those of release 1.0.
   SLVT.
 * No RTL change and no multicycle or false path is planned. The lane uses
   all ten stages (A0 to A9 above), and the bench holds the pass schedule.
+
+SRAM clock gating (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 of the grade stops each SRAM bank's clock in the cycles that
+the bank is not used. The SRAM's Liberty view charges 1.345 pJ on every
+clock edge whatever ``ce_in`` is, so the eight ungated banks cost 25.8 mW
+of release 2.0's 64.5 mW at 1.2 GHz. A bank is enabled in 1,528 read and
+200 write cycles of each SSB's 8 x 1,647 bank-cycles (13.1%). The workload
+power at TT must be at most 48.0 mW, an estimate that rests on the SRAM's
+view. A real SRAM disabled by its chip enable may already save part of its
+clock energy internally.
+
+The RTL is release 1.0's with the record-number patch and then the SRAM
+clock-gate patch (``eco/sram_clock_gate_rtl.patch``). The patch puts one
+``ssba_clock_gate`` (``g_bank[n].u_clock_gate``) in front of each bank:
+
+==============  ==========================================================
+gate pin        connection
+==============  ==========================================================
+``clk``         ``clk``
+``enable``      the bank's enable, ``bank_write || bank_read``, which also
+                drives the SRAM's ``ce_in``
+``test_enable`` ``scan_en``, as on every other gate of the block
+``gated_clk``   the SRAM's ``clk``
+==============  ==========================================================
+
+Ports, the pass schedule and every port's cycle behaviour stay as in release
+2.0. A disabled bank keeps its read data on ``rd_out``, and the bank mux
+selects a bank only in the cycle after that bank was read, so the data
+that the lanes register at A2 do not change. The release 1.1 bench runs
+unedited on this RTL.
+
+* Shift. ``scan_en`` opens every bank's gate, so the SRAMs see the clock as
+  in release 2.0. Their enables then follow the shifting registers, and the
+  contents after a shift are undefined, as before.
+* Reset. The bank enables come from ingest's and the sequencer's control
+  registers, which reset clears, so every bank's clock stops from the third
+  edge of a reset until the first write. Reset does not clear the contents.
+* Clock tree. The tree stage drives each SRAM clock pin from a BUFx12f at
+  the foot of the SRAM's channel. The buffer takes its input from the net
+  that the pin was on, which is now the gate's output, and the gate is
+  placed beside the buffer. The gate then drives about 2 fF, and the
+  buffer drives the 42 um channel up to the pin. The tree balances the
+  gate's clock pin with the registers, and the SRAM pin follows it by the
+  gate and the buffer. Insertion stays at most 350 ps to every flop and
+  SRAM pin, and the port-register window of 30 ps applies to port
+  registers alone.
+* Enable timing. The enable path runs from ingest's write bank and the
+  sequencer's read slot through the bank decode to the gate's ``ENA``. Its
+  budget counts from the gate's clock pin: the period less the setup
+  uncertainty (28 ps), the gate's enable setup and OCV on the gate's clock.
+  No multicycle or false path is used.

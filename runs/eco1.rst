@@ -201,6 +201,8 @@ Not covered
 * The floorplan check's own chain-cut selftest does not apply to a routed
   DEF, on release-1's as on the ECO's, because a hold buffer sits on
   ``scan_in[0]``. The scan shift selftest catches a cut chain there.
+  Release 2.1 moved the cut inside chain 0, and the selftest now bites on
+  routed layouts too.
 
 Release run release-1.1
 -----------------------
