@@ -348,16 +348,8 @@ def raw_pattern(name):
                    for character in name)
 
 
-def section_span(text, section):
-    start = re.search(r"^%s\s+\d+\s*;" % section, text, re.M)
-    end = re.search(r"^END %s\s*$" % section, text, re.M)
-    if not start or not end:
-        raise ValueError("no %s section" % section)
-    return start.end(), end.start()
-
-
 def move_components(text, moves):
-    start, end = section_span(text, "COMPONENTS")
+    start, end = release.section_span(text, "COMPONENTS")
     lines = text[start:end].split("\n")
     left = set(moves)
     for index, line in enumerate(lines):
@@ -444,7 +436,7 @@ def cut_chain(text, design, settings):
     if not inside:
         raise ValueError("no flop found inside a chain")
     flop = inside[len(inside) // 2]
-    start, end = section_span(text, "NETS")
+    start, end = release.section_span(text, "NETS")
     nets, count = re.subn(r"\( %s SI \) " % raw_pattern(flop), "", text[start:end])
     if count != 1:
         raise ValueError("%d SI connections of %s" % (count, flop))
