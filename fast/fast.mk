@@ -1,9 +1,10 @@
-# 1.2 GHZ SPEED GRADE (RELEASE 2.0)
-# Release 1.1's design (the RTL with the record-number patch, in the ECO's
-# patched copy) laid out again at 833 ps in release 1.0's outline, in a build
-# folder of its own. Release 1.0's scripts and constraints stay as they are:
-# the grade runs them where they serve unchanged and its own scripts in
-# fast/ where it differs.
+# 1.2 GHZ SPEED GRADE (RELEASES 2.0 AND 2.1)
+# Release 1.1's design laid out again at 833 ps in release 1.0's outline, in
+# a build folder of its own. From release 2.1 the RTL is the ECO's patched
+# copy with the SRAM clock gates patched in as well. The grade runs release
+# 1.0's scripts and constraints where they serve and its own in fast/ where
+# it differs. Release 2.1 changed the tree stage's SRAM buffer input and the
+# placement density report, both of which leave release-1's layout as it was.
 FAST := ssba_fast
 FAST_BUILD := build/$(FAST)
 FAST_LOGS := $(FAST_BUILD)/logs
