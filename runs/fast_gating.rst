@@ -148,7 +148,10 @@ The mutant draw on the doubly patched RTL left the same six survivors as
 release 2.0 (three of all mutants, three of control). The draw set aside
 9 and 91 mutants by rule, each changing only a RAM's idle pins, unused
 reads, word order or scan mode, and redrew them. No survivor lies in the
-store or its gates.
+store or its gates. The draw reached the gates: bank 0's gated clock
+stuck at 0 at the SRAM pin was caught by ``test=reset_ingest``, and bank
+4's test enable stuck at 0 was set aside as a scan-mode change
+(``mutants/mutants.csv`` of the ``--record`` run, numbers 11 and 9).
 
 Own checks and leakage
 ----------------------
@@ -175,6 +178,20 @@ The recovery moved 12,885 cells to RVT and 4,033 SLVT cells to LVT. The
 grade's equivalence check (``make fast-equiv``) proved the final netlist
 equal to the doubly patched RTL.
 
+DRC draws
+---------
+
+Besides sign-off's default draw, two more draws ran on fast-2's GDS, each
+as ``signoff run signoff/ssba_fast.toml --only drc --seed N -j 4 --out
+DIR``. All three passed with no violation beyond the stock rules.
+``scripts/drc_windows.py --die 195.426 140.4 --grid 20 15`` on their
+folders counts the windows covered::
+
+   drc_windows: /var/cache/ssba-eco/signoff/ssba_fast/drc: 60 clips, 60 windows placed, 60 not in an earlier folder
+   drc_windows: /var/cache/fast21-drc-seed9/drc: 60 clips, 60 windows placed, 40 not in an earlier folder
+   drc_windows: /var/cache/fast21-drc-seed10/drc: 60 clips, 60 windows placed, 30 not in an earlier folder
+   drc_windows: 130 of 300 windows covered, 0 clips not placed
+
 Not checked
 -----------
 
@@ -182,5 +199,4 @@ Not checked
   SRAM-level power model stands behind the saving.
 * The final layout's window density is reported, not judged, as in
   release 2.0.
-* The DRC draws are in the README's table of runs. Windows that no draw
-  reached are not checked.
+* 170 of the die's 300 DRC windows were never drawn on fast-2's GDS.

@@ -193,3 +193,18 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,867 (``ssba_fast``)
      - ``fast.rst``
+   * - fast-2
+     - 53878a1 (release 2.1 of ``ssba_fast``)
+     - the doubly patched RTL (record number, then one clock gate per SRAM
+       bank) synthesized at 833 ps and laid out with each SRAM buffer behind
+       its bank's gate; enable and SRAM-read classes met at every stage;
+       whole sign-off (every check but ``record`` passed, lock, goals with
+       the power goal and frozen judged), then ``--record`` (SIGNOFF PASS),
+       own checks
+     - +20.6 (sign-off, SS, 833 ps)
+     - 0
+     - +10.3 ps (FF)
+     - 0 after the final global route
+     - 0 router, 0 DRC
+     - 9,795
+     - ``fast_gating.rst``, ``fast_power.rst``, ``signoff.csv``

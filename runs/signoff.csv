@@ -26,15 +26,15 @@ ssba_eco1,synth_cells,63341
 ssba_eco1,timed_endpoints,33592
 ssba_eco1,wire_length_um,358651
 ssba_fast,bench_ssb_cycles,1647
-ssba_fast,cell_area_um2,9867.18
+ssba_fast,cell_area_um2,9794.61
 ssba_fast,core_area_um2,17595.1
 ssba_fast,die_area_um2,27437.8
 ssba_fast,excepted_endpoints,0
 ssba_fast,exceptions,2
-ssba_fast,hold_slack_ns,0.009076
+ssba_fast,hold_slack_ns,0.010306
 ssba_fast,period_ns,0.833
-ssba_fast,power_mw,64.4866
-ssba_fast,setup_slack_ns,0.021127
-ssba_fast,synth_cells,66552
-ssba_fast,timed_endpoints,33592
-ssba_fast,wire_length_um,375243
+ssba_fast,power_mw,41.4347
+ssba_fast,setup_slack_ns,0.02056
+ssba_fast,synth_cells,66222
+ssba_fast,timed_endpoints,33608
+ssba_fast,wire_length_um,367146
