@@ -380,16 +380,16 @@ Throughput
 Per SSB at two lanes, with about 19 cycles of drain, sum and gain between a
 fit and a residual pass (reads per pass in parentheses):
 
-=====================================================  ===========
-step                                                   cycles
-=====================================================  ===========
-set-up of the reference generator                      6
-iteration 1: fit (128), drain and gain, residual (128) 275
-search (72), drain and scoring                         92
-iterations 2 to N: fit (200), drain, residual (200)    419 each
-final drain and record hand-over                       17
-total at N = 4                                         1,647
-=====================================================  ===========
+======================================================  ===========
+step                                                    cycles
+======================================================  ===========
+set-up of the reference generator                       6
+iteration 1: fit (128), drain and gain, residual (128)  275
+search (72), drain and scoring                          92
+iterations 2 to N: fit (200), drain, residual (200)     419 each
+final drain and record hand-over                        17
+total at N = 4                                          1,647
+======================================================  ===========
 
 The CORDIC's 75 cycles for iteration 1 hide inside the 128-cycle residual
 pass. The bench's workload run also fails when the period exceeds this
@@ -586,15 +586,15 @@ The RTL is release 1.0's with the record-number patch and then the SRAM
 clock-gate patch (``eco/sram_clock_gate_rtl.patch``). The patch puts one
 ``ssba_clock_gate`` (``g_bank[n].u_clock_gate``) in front of each bank:
 
-==============  ==========================================================
-gate pin        connection
-==============  ==========================================================
-``clk``         ``clk``
-``enable``      the bank's enable, ``bank_write || bank_read``, which also
-                drives the SRAM's ``ce_in``
-``test_enable`` ``scan_en``, as on every other gate of the block
-``gated_clk``   the SRAM's ``clk``
-==============  ==========================================================
+================  ==========================================================
+gate pin          connection
+================  ==========================================================
+``clk``           ``clk``
+``enable``        the bank's enable, ``bank_write || bank_read``, which also
+                  drives the SRAM's ``ce_in``
+``test_enable``   ``scan_en``, as on every other gate of the block
+``gated_clk``     the SRAM's ``clk``
+================  ==========================================================
 
 Ports, the pass schedule and every port's cycle behaviour stay as in release
 2.0. A disabled bank keeps its read data on ``rd_out``, and the bank mux
