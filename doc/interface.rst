@@ -72,15 +72,15 @@ Each record is four 64-bit beats, beat 0 first; ``res_tlast`` marks beat 3.
 ======  =========  ======================================================
 beat    bits       field
 ======  =========  ======================================================
-0       [47:0]     EVM numerator E, sum of |e|^2 (48 bits, LSB 2^-32)
+0       [47:0]     EVM numerator E, sum of \|e\|^2 (48 bits, LSB 2^-32)
 0       [57:48]    cell ID
 0       [63:58]    burst position
-1       [47:0]     EVM denominator P, sum of |q|^2 (48 bits, LSB 2^-32)
+1       [47:0]     EVM denominator P, sum of \|q\|^2 (48 bits, LSB 2^-32)
 1       [50:48]    DMRS index found by the search
 1       [53:51]    iterations run (1 to 4)
 1       [57:54]    SSBs dropped since the previous record (saturates at 15)
 1       [63:58]    0
-2       [35:0]     power, |g|^2 (36 bits, LSB 2^-32)
+2       [35:0]     power, \|g\|^2 (36 bits, LSB 2^-32)
 2       [63:36]    0
 3       [23:0]     timing correction tau, radians per subcarrier times
                    2^24 / 2 pi, two's complement

@@ -165,7 +165,7 @@ DMRS       +16384 if c(2m) = 0,   +16384 if c(2m+1) = 0,
 pad        0                      0
 =========  =====================  =====================
 
-Both kinds have |r|^2 close to 0.5 (23170^2 and 2 x 16384^2 differ by 4 parts
+Both kinds have \|r\|^2 close to 0.5 (23170^2 and 2 x 16384^2 differ by 4 parts
 in 10^5), so one gain serves all REs. One gain for all 398 REs assumes equal
 PSS, SSS and DMRS energy per RE: a boosted PSS (allowed by 3GPP TS 38.213,
 Section 4.1) raises the reported EVM. This is a known limitation.
@@ -210,7 +210,7 @@ First-level products (RE times phasor, and the reference products z conj(r)
 and g r) are rounded half up to 18 bits. Second-level products (slope and
 cross products, squares) enter the 48-bit sums at full width: rounding them
 to 18 bits would turn any residual below about 9% EVM at -24 dBFS into zero.
-The largest residual sum, 398 REs of |e|^2 up to 2^35, stays below 2^43.6.
+The largest residual sum, 398 REs of \|e\|^2 up to 2^35, stays below 2^43.6.
 
 Phasor
 ------
@@ -262,8 +262,8 @@ The segment starts are w = 0, 64 and 94. The pass kinds are:
   d = 4. The cross product is m_odd conj(m_even) for the two REs of one half
   of a word pair, for w = 0 to 93 only, and goes to X. A pad RE has r = 0, so
   m = 0 and its products vanish.
-* residual: q = rnd(g r, 15), e = z - q. E = sum of |e|^2 and P = sum of
-  |q|^2.
+* residual: q = rnd(g r, 15), e = z - q. E = sum of \|e\|^2 and P = sum of
+  \|q\|^2.
 * search: for every hypothesis h, C_h = sum of z conj(r_h / 16384) over the
   DMRS words 64 to 99. r_h / 16384 is (plus or minus 1) + j(plus or minus 1),
   so the products are exact sums of z's components.
@@ -331,8 +331,8 @@ energy, rounded half to even:
   to 99. rhe rounds half to even.
 * g is saturated to 18 bits, [-2^17, 2^17 - 1], per component.
 
-The reported power is |g|^2 = g_I^2 + g_Q^2 (36 bits, LSB 2^-32). The mean
-received RE power is 0.5 |g|^2, since |r|^2 is 0.5.
+The reported power is \|g\|^2 = g_I^2 + g_Q^2 (36 bits, LSB 2^-32). The mean
+received RE power is 0.5 \|g\|^2, since \|r\|^2 is 0.5.
 
 Timing and frequency
 --------------------
@@ -340,7 +340,7 @@ Timing and frequency
 One CORDIC vectors each of S1, S4 and X into an angle, in 24-bit turn units,
 exactly as follows for a sum (x, y):
 
-1. Normalize. b is the bit length of (|x| OR |y|) (|-2^47| is taken as 2^47).
+1. Normalize. b is the bit length of (\|x\| OR \|y\|) (\|-2^47\| is taken as 2^47).
    If b = 0 the angle is 0. If b > 30, both are shifted right arithmetically
    by b - 30, else left by 30 - b.
 2. If x < 0, (x, y) becomes (-x, -y) and the angle starts at 2^23, else at 0.
