@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is commit a0b309c. It stops the SRAM clocks of the 1.2 GHz
+grade ``ssba_fast`` in the cycles that a bank is neither read nor written.
+One clock gate per bank, enabled by the bank's own enable and opened by
+``scan_en`` in shift, sits in front of each SRAM (``eco/sram_clock_gate_rtl.patch``
+after the record-number patch; specification, "SRAM clock gating (release
+2.1)"). The ports, pins, outline, budgets and every port's cycle behaviour
+are release 2.0's, and release 1.1's bench passes unedited. The workload
+power at TT is 41.4 mW against release 2.0's 64.5 mW and the goal of at
+most 48.0 mW, an estimate on the SRAM's view (run fast-2,
+``runs/fast_gating.rst``; where release 2.0's power went is in
+``runs/fast_power.rst``). The chip takes new timing models and power
+figures (integration notes, "Release 2.1: SRAM clock gating of the
+grade").
+
+The tree stage now ties each SRAM buffer to the net that the SRAM pin was
+on, so that the order is gate, buffer, SRAM, and moves the bank's gate
+beside its buffer at the foot of the channel. On release 1.0's netlist that
+net is the root net, and release-1 and eco1-1 rebuild to their final DEFs
+(32680c0c..., 37490438...). A new own check (``make
+fast-sram-clock-check``) traces each SRAM clock pin on the final layout to
+its own bank's gate and fails on release 2.0's layout. The enable paths
+kept +148.7 ps and the SRAM reads +187.2 ps at SS on the final layout, so
+the plan's fallback, a multicycle or a false path was not needed.
+
+The floorplan checks were mended. A missing or cut-short DEF section and a
+parse error are now named failures, the chain-cut self-test bites on
+routed layouts, and the placed-density windows subtract blockages and
+cover the strip under the SRAM row and the east edge (231 windows instead
+of 171). Release-1's and the grade's placed layouts stay under 65% on all
+of them.
+
+The release run release-2.1 ended in **SIGNOFF PASS** for ``ssba``,
+``ssba_eco1`` and ``ssba_fast`` under ``--release``, nothing open. ``make
+signoff SIGNOFF_ARGS="--release -j 8"`` on commit a0b309c, from an empty
+``build/`` in a worktree of the project's checkout, rebuilt release-1 and
+the ECO (final DEFs equal to release-1's and eco1-1's) and signed them off
+with 29 and 30 checks, then built the grade from the doubly patched RTL to
+GDS (final DEF equal to fast-2's) and signed it off with 30 checks,
+``lock``, ``goals``, ``frozen`` and ``record`` among them. The grade's
+setup is +20.6 ps at SS and +189.9 ps at FF, hold +10.3 ps at FF and
++27.1 ps at SS, 1,647 cycles per SSB, 41.4 mW at TT (estimate), IR drop
+0.95% on VDD and 0.89% on VSS, and 11.0% SLVT and 66.1% RVT. The own
+checks passed on all three in the same ``make`` (147 minutes), and
+``make fast-equiv`` proved the grade's netlist equal to the doubly patched
+RTL. ``signoff/pending`` is empty.
+
+Release 2.0 stays buildable from commit 4c18684, and its figures stand
+below with its runs fast-1 and release-2.
+
+Open in release 2.1
+~~~~~~~~~~~~~~~~~~~
+
+* The power saving rests on the SRAM's abstract view, which charges 1.345 pJ
+  on every clock edge whatever ``ce_in`` is and nothing to a stopped bank.
+  A real SRAM may already save part of it internally when disabled.
+* The grade's final layout has three 10 um windows over 65% at the west
+  pins (68.1% at most). The limit is judged after placement (63.2%).
+* Leakage at TT 25 C is 93.6 uW for the standard cells (release 2.0:
+  88.5 uW), from the repair's Vt choice on the new netlist.
+* Three DRC draws on the grade's GDS covered 130 of the die's 300 windows
+  and found no violation. The other 170 were never drawn.
+* The open items of releases 1.0 to 2.0 below stand. The mutant draw on the
+  doubly patched RTL has the same six survivors, none in the store or its
+  gates, and ``rtl`` rests 1,192 compare points on random cycles.
+
 Release 2.0
 -----------
 

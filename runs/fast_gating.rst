@@ -200,3 +200,31 @@ Not checked
 * The final layout's window density is reported, not judged, as in
   release 2.0.
 * 170 of the die's 300 DRC windows were never drawn on fast-2's GDS.
+
+Release run release-2.1
+-----------------------
+
+``make signoff SIGNOFF_ARGS="--release -j 8"`` ran on commit a0b309c in a
+new worktree of the project's checkout with an empty ``build/`` (a link to
+a fresh folder under ``/var/cache``). It rebuilt release-1, the ECO and the
+grade, and ended with status 0 after 147 min 8 s. The final DEFs equal
+those of release-1 (sha256 32680c0c...), eco1-1 (37490438...) and fast-2
+(520ecf9a...). The verdicts, from the run's log::
+
+   SIGNOFF PASS ssba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssba_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssba_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and for ``ssba_fast``::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 412 s
+   PASS  power        3 of 3 items passed, 1391 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... power_mw=41.435 period_ns=0.833 setup_slack_ns=0.02056 hold_slack_ns=0.010306 ...
+
+The own checks of all three configurations passed in the same ``make``,
+with ``check_sram_clock: PASS`` for the grade. ``.ci/run`` on a clean clone
+of a0b309c passed in 23 min 19 s with an empty ``HOME``, beside the
+release run.

@@ -208,3 +208,17 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,795
      - ``fast_gating.rst``, ``fast_power.rst``, ``signoff.csv``
+   * - release-2.1
+     - a0b309c
+     - release run from an empty build: release-1 rebuilt, the ECO built on
+       it and release 2.1's grade built from the doubly patched RTL to GDS;
+       whole sign-off of ``ssba``, ``ssba_eco1`` and ``ssba_fast`` under
+       ``--release`` (all SIGNOFF PASS, lock, goals and record judged,
+       frozen for the last two) and own checks on all three
+     - +20.6 (sign-off, SS, ``ssba_fast`` at 833 ps)
+     - 0
+     - +10.3 ps (FF, ``ssba_fast``)
+     - as release-1, eco1-1 and fast-2
+     - 0 router, 0 DRC
+     - 9,795 (``ssba_fast``)
+     - ``fast_gating.rst``
