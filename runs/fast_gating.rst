@@ -228,3 +228,9 @@ The own checks of all three configurations passed in the same ``make``,
 with ``check_sram_clock: PASS`` for the grade. ``.ci/run`` on a clean clone
 of a0b309c passed in 23 min 19 s with an empty ``HOME``, beside the
 release run.
+
+``make fast-handoff fast-handoff-selftest fast-model-accuracy`` then ran on
+the release run's build: 9 views read back (``views: pass, 9 views read
+back``), the three faults of the self-test were caught, and the model
+comparison gave the same table as on fast-2 (setup at ``res_tready`` at SS
+161.1 ps in the model, ``res_*`` clock to output 465.1 ps).
