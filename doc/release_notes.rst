@@ -65,6 +65,9 @@ Open in release 2.1
   88.5 uW), from the repair's Vt choice on the new netlist.
 * Three DRC draws on the grade's GDS covered 130 of the die's 300 windows
   and found no violation. The other 170 were never drawn.
+* ``.ci/run`` takes about 24 minutes on a clean clone (commit 2d40970),
+  against 19 minutes in release 2.0, because the floorplan self-tests grew
+  from 4 to 11 cases.
 * The open items of releases 1.0 to 2.0 below stand. The mutant draw on the
   doubly patched RTL has the same six survivors, none in the store or its
   gates, and ``rtl`` rests 1,192 compare points on random cycles.
