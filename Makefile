@@ -248,7 +248,7 @@ equiv: $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v
 EARLY_INPUT ?= $(BUILD)/4_place.def
 
 early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
 # netlist and layout, then the same for the record-number ECO on that
@@ -277,20 +277,44 @@ FORCE:
 # Model checks, the sign-off groups that need only the sources, the flow
 # through placement with its checks, equivalence of the placed netlist, the
 # early sign-off on the placed layout, and the floorplan and scan targets;
-# then the ECO's model checks, source groups and wrap bench on its copy.
-.PHONY: ci model-test bench-signoff floorplan-check ir-estimate clock-layers
+# then the ECO's model checks, source groups and wrap bench on its copy, and
+# the grade's source groups, flow, equivalence and early sign-off. The steps
+# run side by side in one make, so that a build that two steps read is made
+# once, and every recipe's start and end go to CI_TIMES.
+.PHONY: ci ci-steps model-test bench-signoff floorplan-check ir-estimate clock-layers
+
+CI_JOBS := 6
+CI_TIMES_FILE := build/ci_times.txt
+CI_STEPS := model-test bench-signoff ci-flow equiv early floorplan-check \
+	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest \
+	fast-bench-signoff fast-ci-flow fast-placed-equiv fast-early fast-placed-floorplan-check
 
 model-test:
 	python3 -m pytest -q model/test_model.py
 
 bench-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants
 
 floorplan-check: $(BUILD)/4_place.def $(BUILD)/1_synth.v
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(BUILD)/1_synth.v --selftest
 
-ci: model-test bench-signoff ci-flow equiv early floorplan-check \
-	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest fast-ci
+ci:
+	@mkdir -p $(dir $(CI_TIMES_FILE))
+	@rm -f $(CI_TIMES_FILE)
+	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going --output-sync=target ci-steps \
+		CI_TIMES=$(abspath $(CI_TIMES_FILE)) && status=0 || status=$$?; \
+	python3 scripts/ci_times.py $(CI_TIMES_FILE) $(CI_STEPS) || status=1; \
+	exit $$status
+
+ci-steps: $(CI_STEPS)
+
+# Under CI_TIMES, every recipe line runs through a shell that notes its
+# target and times there.
+ifdef CI_TIMES
+SHELL := scripts/ci_shell.sh
+.SHELLFLAGS = --target=$@ -o pipefail -ec
+export CI_TIMES
+endif
 
 # OWN CHECKS
 # Scan shift through every chain of a stitched netlist, the four-state reset

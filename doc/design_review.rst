@@ -365,7 +365,8 @@ files.
        reports utilization. Every placement window stays at most 65% after
        scan and repair.
      - ``fast/check_floorplan.py`` on the placed layout in CI (``make
-       fast-ci``) and on the final layout (``make fast-own-checks``);
+       fast-placed-floorplan-check``) and on the final layout (``make
+       fast-own-checks``);
        sign-off ``frozen`` (outline, pins, pin order) of ``ssba_fast``
    * - G3
      - The plan spoke of two spare lane stages, and the grade of all ten

@@ -112,7 +112,7 @@ eco-model-test: $(ECO_SRC)/ready
 	cd $(ECO_SRC) && python3 -m pytest -q model/test_model.py
 
 eco-bench-signoff: $(ECO_SRC)/ready
-	signoff run signoff/$(ECO).toml --only lock,design,bench
+	signoff run signoff/$(ECO).toml -j 2 --only lock,design,bench
 
 WRAP_CASES := +cases=$(ECO_SRC)/tests/cases
 

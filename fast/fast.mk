@@ -215,15 +215,18 @@ fast-report: fast-classes $(FAST_BUILD)/5_3_leakage.odb
 	@echo "fast-report: leakage recovery"; cat $(FAST_BUILD)/reports/leakage_eco.rpt
 
 # EQUIVALENCE OF THE GRADE
-# The grade's final netlist against the patched RTL. As for the ECO, the
-# target has no file prerequisites, so that the patched RTL reaches no stamp
-# of release-1.
+# The grade's final netlist, or the one that FAST_EQUIVALENCE_NETLIST names,
+# against the patched RTL. As for the ECO, the target has no file
+# prerequisites, so that the patched RTL reaches no stamp of release-1.
 .PHONY: fast-equiv
+
+FAST_EQUIVALENCE_NETLIST ?= $(FAST_NETLIST)
+FAST_EQUIVALENCE ?= $(FAST_BUILD)/equivalence
 
 fast-equiv: RTL := $(FAST_RTL)
 fast-equiv:
-	@test -s $(FAST_NETLIST) || { echo "fast-equiv: $(FAST_NETLIST) is missing (make fast-final)"; exit 1; }
-	$(call equivalence_check,$(FAST_NETLIST),$(FAST_BUILD)/equivalence,$(FAST_BUILD)/synth/stages,$(FAST_LOGS)/equivalence.log)
+	@test -s $(FAST_EQUIVALENCE_NETLIST) || { echo "fast-equiv: $(FAST_EQUIVALENCE_NETLIST) is missing"; exit 1; }
+	$(call equivalence_check,$(FAST_EQUIVALENCE_NETLIST),$(FAST_EQUIVALENCE),$(FAST_BUILD)/synth/stages,$(FAST_LOGS)/$(notdir $(FAST_EQUIVALENCE)).log)
 
 # HAND-OFF VIEWS OF THE GRADE
 # The release's view rules, pointed at the grade's layout, folders and
@@ -257,13 +260,37 @@ fast-signoff: $(FAST_BUILD)/synth/$(DESIGN).v $(FAST_DEF) $(FAST_BUILD)/final/$(
 	exit $$status
 
 # CONTINUOUS INTEGRATION OF THE GRADE
-# The sign-off groups lock and design, the grade's flow through placement
-# with the early sign-off on the placed DEF, and its floorplan check there.
-.PHONY: fast-ci fast-early
+# The sign-off groups lock, design and bench on the doubly patched copy, the
+# grade's flow through placement with release 1.0's placed-design checks,
+# the equivalence of its placed netlist, the early sign-off on the placed
+# DEF, and its floorplan check there.
+.PHONY: fast-bench-signoff fast-ci-flow fast-placed-equiv fast-early
+
+FAST_CI_LOGS = $(FAST_LOGS)/1_synth.log $(FAST_LOGS)/2_1_floorplan.log $(FAST_LOGS)/2_2_scan_swap.log \
+	$(FAST_LOGS)/3_pdn.log $(FAST_LOGS)/4_place.log $(FAST_LOGS)/4_check.log
+
+fast-bench-signoff: $(FAST_SRC)/ready
+	signoff run signoff/$(FAST).toml -j 2 --only lock,design,bench
+
+$(FAST_BUILD)/4_place.v: $(FAST_BUILD)/4_place.odb tools/ci_check.tcl
+	@echo "check ($(FAST)): placed design, log in $(FAST_LOGS)/4_check.log"
+	@IN=$< OUT=$@ $(FAST_ENV) $(call layout_checked,tools/ci_check.tcl,$(FAST_LOGS)/4_check.json) \
+		> $(FAST_LOGS)/4_check.log 2>&1 && status=0 || status=$$?; echo $$status > $(FAST_BUILD)/4_check.status
+	@test -s $@ || { tail -n 40 $(FAST_LOGS)/4_check.log; exit 1; }
+
+fast-ci-flow: $(FAST_BUILD)/4_place.v
+	@status=0; \
+	if grep -E '$(UNMATCHED_SDC)' $(FAST_CI_LOGS); then \
+		echo "fast-ci-flow: constraints name objects that do not exist"; status=1; \
+	fi; \
+	if grep -E '$(CHECK_FAULTS)' $(FAST_LOGS)/4_check.log || [ "$$(cat $(FAST_BUILD)/4_check.status)" != 0 ]; then \
+		echo "fast-ci-flow: the placed design fails its checks ($(FAST_LOGS)/4_check.log)"; status=1; \
+	fi; \
+	if [ $$status = 0 ]; then echo "fast-ci-flow: passed"; fi; \
+	exit $$status
+
+fast-placed-equiv: $(FAST_BUILD)/4_place.v $(FAST_BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory fast-equiv FAST_EQUIVALENCE_NETLIST=$< FAST_EQUIVALENCE=$(FAST_BUILD)/equivalence_placed
 
 fast-early: $(FAST_BUILD)/4_place.def
-	signoff run signoff/$(FAST).toml --early $<
-
-fast-ci: $(FAST_SRC)/ready
-	signoff run signoff/$(FAST).toml --only lock,design
-	$(MAKE) --no-print-directory fast-early fast-placed-floorplan-check
+	signoff run signoff/$(FAST).toml -j 4 --early $<

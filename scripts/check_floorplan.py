@@ -106,6 +106,8 @@ def netlist_area(path, macros):
 
 
 def unescape(name):
+    if "\\" not in name:
+        return name
     return re.sub(r"\\(.)", r"\1", name)
 
 
@@ -495,15 +497,22 @@ def selftest(def_path, settings, macros, sites, netlist, command):
         corrupted, flop = cut_chain(text, design, settings)
         return corrupted, "SI of %s removed" % flop
 
+    # The section cases need no more than a few hundred statements of each
+    # section, so they run on a shortened copy of the layout.
+    small = shortened(text, 400)
+    small_cell = next(name for name, entry in parse_def(small)["components"].items() if entry[1] is not None
+                      and not name.startswith("TAP"))
+    small_escaped = re.sub(r"([\[\]])", r"\\\1", small_cell)
+
     def cut_short():
-        start, end = section_span(text, "NETS")
-        middle = text.index("\n", (start + end) // 2)
-        return text[:middle], "ends at line %d" % line_of(text, middle)
+        start, end = section_span(small, "NETS")
+        middle = small.index("\n", (start + end) // 2)
+        return small[:middle], "ends at line %d" % line_of(small, middle)
 
     def garbled():
-        corrupted = replace_line(text, "- %s " % cell_escaped,
-                                 lambda line: re.sub(r"PLACED \( (-?\d+) ", r"PLACED ( \1x ", line))
-        return corrupted, "line %d" % line_of(text, text.index("- %s " % cell_escaped))
+        corrupted = replace_line(small, "- %s " % small_escaped,
+                                 lambda line: re.sub(r"(PLACED|FIXED) \( (-?\d+) ", r"\1 ( \2x ", line))
+        return corrupted, "line %d" % line_of(small, small.index("- %s " % small_escaped))
 
     # Each case is (label, expected failure, builder, chains required). The
     # section cases run as with --no-chains, where the chain check does not
@@ -513,14 +522,14 @@ def selftest(def_path, settings, macros, sites, netlist, command):
         ("%s moved to the east edge" % pin, "pins: %s" % pin, lambda: (move_pin(text, pin, ux), ""), True),
         ("%s moved into channel 0" % cell, "srams: ", moved, True),
         ("chain 0 cut between two scan flops", "chains: chain 0 has 0 scan inputs", cut, True),
-        ("COMPONENTS section removed", "def: no COMPONENTS section", lambda: (drop_section(text, "COMPONENTS"), ""), False),
-        ("PINS section removed", "def: no PINS section", lambda: (drop_section(text, "PINS"), ""), False),
-        ("NETS section removed", "def: no NETS section", lambda: (drop_section(text, "NETS"), ""), False),
+        ("COMPONENTS section removed", "def: no COMPONENTS section", lambda: (drop_section(small, "COMPONENTS"), ""), False),
+        ("PINS section removed", "def: no PINS section", lambda: (drop_section(small, "PINS"), ""), False),
+        ("NETS section removed", "def: no NETS section", lambda: (drop_section(small, "NETS"), ""), False),
         ("ROW statements removed", "def: no ROW statements",
-         lambda: (re.sub(r"^ROW\s[^\n]*\n", "", text, flags=re.M), ""), False),
+         lambda: (re.sub(r"^ROW\s[^\n]*\n", "", small, flags=re.M), ""), False),
         ("file cut short in NETS", "def: no END DESIGN", cut_short, False),
         ("DIEAREA removed", "def: {path}: no DIEAREA",
-         lambda: (re.sub(r"^DIEAREA[^\n]*\n", "", text, flags=re.M), ""), False),
+         lambda: (re.sub(r"^DIEAREA[^\n]*\n", "", small, flags=re.M), ""), False),
     ]
 
     folder = tempfile.mkdtemp(prefix="check_floorplan.")
@@ -537,7 +546,7 @@ def selftest(def_path, settings, macros, sites, netlist, command):
                 continue
             if detail:
                 label = "%s, %s" % (label, detail)
-            if corrupted == text:
+            if corrupted in (text, small):
                 print("selftest: %s: NOT caught (the copy is unchanged)" % label)
                 status = 1
                 continue
@@ -560,7 +569,7 @@ def selftest(def_path, settings, macros, sites, netlist, command):
         result = subprocess.run(command + ["--def", path, "--no-chains"], capture_output=True, text=True)
         wanted = "FAIL: def: %s %s: COMPONENTS statement" % (path, detail)
         caught = [line for line in result.stdout.splitlines() if line.startswith(wanted)]
-        label = "x of %s garbled, %s" % (cell, detail)
+        label = "x of %s garbled, %s" % (small_cell, detail)
         if result.returncode == 1 and caught and "Traceback" not in result.stderr:
             print("selftest: %s: caught, exit 1 (%s)" % (label, caught[0][len("FAIL: "):]))
         else:
@@ -590,6 +599,17 @@ def section_span(text, section):
     if not start or not end:
         raise ValueError("no %s section" % section)
     return start.end(), end.start()
+
+
+def shortened(text, count):
+    for section in ("COMPONENTS", "NETS"):
+        match = re.search(r"^(%s\s+)\d+(\s*;)(.*?)(^END %s)" % (section, section), text, re.S | re.M)
+        if not match:
+            raise ValueError("no %s section" % section)
+        kept = [part for part in match.group(3).split(";") if part.strip().startswith("-")][:count]
+        body = ";".join(kept) + ";\n"
+        text = text[:match.start()] + match.group(1) + str(len(kept)) + match.group(2) + body + match.group(4) + text[match.end():]
+    return text
 
 
 def drop_section(text, section):
