@@ -4,8 +4,9 @@ Release notes
 Release 2.1
 -----------
 
-Release 2.1 is commit a0b309c. It stops the SRAM clocks of the 1.2 GHz
-grade ``ssba_fast`` in the cycles that a bank is neither read nor written.
+Release 2.1 is commit a0b309c, and the commits after it add documents. It
+stops the SRAM clocks of the 1.2 GHz grade ``ssba_fast`` in the cycles that
+a bank is neither read nor written.
 One clock gate per bank, enabled by the bank's own enable and opened by
 ``scan_en`` in shift, sits in front of each SRAM (``eco/sram_clock_gate_rtl.patch``
 after the record-number patch; specification, "SRAM clock gating (release
@@ -48,7 +49,10 @@ setup is +20.6 ps at SS and +189.9 ps at FF, hold +10.3 ps at FF and
 0.95% on VDD and 0.89% on VSS, and 11.0% SLVT and 66.1% RVT. The own
 checks passed on all three in the same ``make`` (147 minutes), and
 ``make fast-equiv`` proved the grade's netlist equal to the doubly patched
-RTL. ``signoff/pending`` is empty.
+RTL. ``signoff/pending`` is empty. ``make fast-handoff
+fast-handoff-selftest fast-model-accuracy`` then read back the grade's 9
+views from the release run's build (run record "SRAM clock gating of the
+1.2 GHz grade").
 
 Release 2.0 stays buildable from commit 4c18684, and its figures stand
 below with its runs fast-1 and release-2.
@@ -105,14 +109,98 @@ signoff SIGNOFF_ARGS="--release -j 8"`` on commit 4c18684, from an empty
 the ECO (final DEFs equal to release-1's and eco1-1's) and signed them off
 with 29 and 30 checks, then built the grade from synthesis to GDS (final
 DEF equal to fast-1's) and signed it off with 30 checks, ``lock``,
-``goals``, ``frozen`` and ``record`` among them. The grade's setup is
-+21.1 ps at SS and +184.1 ps at FF at 833 ps, hold +9.1 ps at FF and
-+27.4 ps at SS, 1,647 cycles per SSB, 64.5 mW at TT (estimate), IR drop
-1.02% on VDD and 0.89% on VSS, and 10.2% SLVT and 66.5% RVT. ``frozen``
-held its ports, pins, pin order and outline to release-1's. The project's
-own checks passed on all three in the same ``make``, and ``make
-fast-equiv`` proved the grade's netlist equal to the patched RTL.
-``signoff/pending`` is empty.
+``goals``, ``frozen`` and ``record`` among them. ``frozen`` held its
+ports, pins, pin order and outline to release-1's. The project's own checks
+passed on all three in the same ``make``, which ended with status 0 after
+129 minutes, and ``make fast-equiv`` proved the grade's netlist equal to the
+patched RTL. ``signoff/pending`` is empty.
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's figures at release 2.0 are those of run fast-1
+(run record "1.2 GHz grade"), whose final DEF the release run release-2 rebuilt
+unchanged. Slack is in the ``func`` mode on the extracted parasitics with
+5% OCV, and figures marked (estimate) rest on the SRAM's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``ssba_fast``, release 2.0 (fast-1)
+     - check
+   * - setup slack at 833 ps, SS and FF
+     - at least 0
+     - +21.1 ps, +184.1 ps
+     - sign-off ``slack``
+   * - hold slack at FF and SS
+     - at least 0
+     - +9.1 ps, +27.4 ps
+     - sign-off ``slack``
+   * - throughput at two lanes and four iterations
+     - at most 2,000 cycles per SSB
+     - 1,647 cycles
+     - sign-off ``bench``, ``goals``
+   * - records bit-exact against the model
+     - every bench run
+     - every run passes, with the record number checked in every record
+     - sign-off ``bench``
+   * - line and branch coverage
+     - at least 90% each
+     - 99.7%, 98.9%
+     - sign-off ``coverage``
+   * - mutants caught
+     - 85% of all, 70% of control
+     - 90%, 85%
+     - sign-off ``mutants``
+   * - cells after synthesis
+     - about 63,000 planned
+     - 66,552 at 833 ps
+     - sign-off ``size``
+   * - starting utilization
+     - reported, in release 1.0's core
+     - 55.53%
+     - floorplan check
+   * - die area, outline and pins
+     - release-1's, and a die of at most 27,500 um2
+     - 27,438 um2, with the outline, pins and pin order unchanged
+     - sign-off ``frozen``, ``goals``
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 35%
+     - 10.2% SLVT, 66.5% RVT
+     - ``make vt-mix``
+   * - insertion delay at SS, and skew
+     - at most 350 ps, skew target 40 ps
+     - 192.6 ps at most, skew 16.5 ps over 8,078 pins
+     - ``make insertion``
+   * - port registers from the mean clock arrival
+     - within 30 ps
+     - 8.4 ps
+     - sign-off ``clocks``
+   * - equivalence of netlist and RTL
+     - proved
+     - Final netlist equal to the grade's synthesis and, by ``make
+       fast-equiv``, to the patched RTL. ``rtl`` rests 1,165 compare points
+       on random runs.
+     - sign-off ``equiv``, ``rtl``
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - 0 DRC violations, LVS pass, 0 router violations
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - static IR drop per rail
+     - 1.5%, with 1.36 mW per SRAM
+     - 1.02% VDD, 0.89% VSS (estimate)
+     - sign-off ``ir``
+   * - power on the workload at TT
+     - recorded
+     - 64.5 mW (estimate)
+     - sign-off ``power``
+   * - standard-cell leakage at TT 25 C, before and after the leakage
+       recovery
+     - recorded
+     - 137.6 to 88.5 uW
+     - leakage stage report
 
 Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~

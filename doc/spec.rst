@@ -458,8 +458,8 @@ The route stage therefore makes its global routes in sessions that load no
 timing views, where every clock net, leaves included, keeps to M5 to M7 and
 reaches the pins below by via stacks; the timing repair in between reads
 those routes as guides. ``make clock-layers`` (``scripts/clock_layers.py``)
-reports the clock wiring by layer on the final DEF; the figures are in the
-README.
+reports the clock wiring by layer on the final DEF, and each layout's
+figures are in its run record.
 
 Clock gates are ``ssba_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``,
 with the test enable on ``scan_en``: one for each lane's datapath, one for the

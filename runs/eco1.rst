@@ -161,7 +161,9 @@ through all eight chains (1,006, 1,007, 1,023, 1,007, 1,006, 1,007, 1,007
 and 1,007 flops, 257 bits each, 0 errors), the four-state reset on the
 patched RTL and on the ECO netlist with ``res_tready`` low and high, the
 Vt mix, insertion, the floorplan check with the 16 added flops allowed on
-one chain, the wrap bench (65,533 to 1) and every selftest. ``make
+one chain, the wrap bench (65,533 to 1) and every selftest. The clock
+wiring report puts 98% of the trunk nets' length and 57% of the 318 leaf
+nets' length on M5 to M7, as in release-1. ``make
 eco-equiv`` proved the ECO's netlist equivalent to the patched RTL
 (``tools/log_excerpts.rst``), and the ECO's views read back (9 views) with
 the three faults of the selftest caught.

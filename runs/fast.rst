@@ -143,6 +143,8 @@ Own checks
 * Vt mix 10.15% SLVT and 66.54% RVT, with its self-test at the limits;
 * insertion at SS 176.1 to 192.6 ps over all 8,078 clock pins, skew
   16.5 ps, under 350 ps, with its self-test;
+* the clock wiring report, with 99% of the trunk nets' length and 62% of
+  the 259 leaf nets' length on M5 to M7;
 * the grade's floorplan check (``fast/check_floorplan.py``): die, core,
   the eight SRAMs and the 218 signal pins equal release-1's, the row
   order, channels and chains as in release 1.0's check, utilization and

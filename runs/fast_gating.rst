@@ -170,6 +170,8 @@ passed:
   10 um window 63.2% of 231 (fast-1: 61.5% of the 171 windows then
   measured); on the final layout three windows read over 65% (reported),
   the worst 68.1% at the west pins;
+* the clock wiring report, with 98% of the trunk nets' length and 56% of
+  the 285 leaf nets' length on M5 to M7 (fast-1: 99% and 62% of 259);
 * the SRAM clock check above.
 
 Leakage at TT 25 C of the standard cells, from the leakage recovery's
