@@ -286,7 +286,7 @@ FORCE:
 CI_JOBS := 6
 CI_TIMES_FILE := build/ci_times.txt
 CI_STEPS := model-test bench-signoff ci-flow equiv early floorplan-check \
-	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest \
+	eco-model-test eco-bench-signoff record-wrap record-wrap-selftest record-cases-selftest \
 	fast-bench-signoff fast-ci-flow fast-placed-equiv fast-early fast-placed-floorplan-check
 
 model-test:

@@ -141,13 +141,11 @@ record waiting under back-pressure     it keeps its record number, which advance
                                        carries one more
 reset mid-SSB                          the SSB is lost; every slot is free after reset
 reset mid-record                       the record is cut off and lost; ``res_tvalid``
-                                       falls at the second edge after ``rst_n`` is
-                                       sampled low
-last beat's transfer meets a reset     the reset wins and clears the record number,
-                                       whether or not the last beat was taken before
-                                       ``res_tvalid`` fell; a record cut off by the
-                                       reset does not count, and the first record after
-                                       reset carries 0
+                                       falls at edge 2 of the reset (see "Reset")
+last beat's transfer meets a reset     a last beat taken at edge 2 of the reset or
+                                       earlier completes its record, which keeps its
+                                       number, and the first record after reset
+                                       carries 0 (see "Reset")
 first cycle after reset                ``re_tready`` is set by the second edge after
                                        ``rst_n`` is sampled high; a beat offered then
                                        is taken normally
@@ -167,6 +165,34 @@ specification, section "Clock, reset and test". A reset clears every slot,
 the ingest, the passes and the report, the drop count and the record
 number. It does not clear the SRAM contents, which are rewritten before they
 are read.
+
+The edges of a reset are counted from edge 1, the first rising edge that
+samples ``rst_n`` low. At the result stream the block behaves as follows:
+
+* The output register works normally at edge 1 and is cleared at edge 2.
+  A beat on the stream is therefore taken at edge 1 or edge 2 if
+  ``res_tready`` is high there.
+* ``res_tvalid`` is low from edge 2 until the first record after the reset.
+* The record number is cleared at edge 3 and the following edges of the
+  reset, after the last edge that can take a beat.
+
+A record whose last beat is taken at edge 2 or earlier is therefore whole,
+and a record whose last beat is not taken by edge 2 is cut off. For the last
+record before the reset, record n (n counts the records sent since the
+previous reset, from 0):
+
+=======================================  ====================  ===============
+last beat of record n taken at           record n              first record
+                                                               after reset
+=======================================  ====================  ===============
+an edge before edge 1                    whole, number n       number 0
+edge 1 (``rst_n`` sampled low there)     whole, number n       number 0
+edge 2                                   whole, number n       number 0
+not taken by edge 2                      cut off, not counted  number 0
+=======================================  ====================  ===============
+
+No transfer can meet the clear itself, so the first record after every reset
+carries 0 whatever the timing of the last beat.
 
 SRAM clocking in the 1.2 GHz grade
 ----------------------------------

@@ -314,6 +314,15 @@ memory. The counter ``u_report.record_number`` advances on the transfer of a
 record's last beat (``res_tvalid``, ``res_tready`` and ``res_tlast`` high). A
 reset clears it, and a record cut off by reset does not count.
 
+The port register clears ``res_tvalid`` at edge 2 of a reset, and the report
+unit's reset leaf clears the counter from edge 3 on, so a last beat can be
+taken at edge 1 or 2 but never at an edge that clears the counter. A record
+whose last beat is taken at edge 2 or earlier is therefore whole and carries
+its own number, and the first record after every reset carries 0. The
+outcome for each edge is tabled in the "SSB beam analyzer interface"
+document, section "Reset". It does not depend on whether the reset or the
+advance has priority in the counter.
+
 The counter runs on the ungated clock ``clk`` and is reset by the report
 unit's reset leaf. It must not sit behind the record gate, because that gate
 gives an edge only at reset or a record take, which in a plain workload comes

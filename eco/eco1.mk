@@ -141,6 +141,51 @@ record-wrap-selftest: $(ECO_SRC)/ready
 		tail -n 20 $$log; echo "record-wrap-selftest: the run ended without a verdict"; exit 1; \
 	fi
 
+# RECORD-NUMBER CASES ON FAULTY COPIES
+# Each patch in tests/cases/record_number/ breaks the patched RTL in a way
+# that release 2.1's cases pass, and is paired here with the case that must
+# catch it. The selftest passes only when that case passes on the patched
+# RTL and every faulty copy ends it with BENCH FAIL. A run without a verdict
+# is an error.
+.PHONY: record-cases-selftest
+
+RECORD_FAULTS := tests/cases/record_number
+RECORD_CASE_FAULTS := $(RECORD_FAULTS)/restart_at_one_after_odd_count.patch:reset_pass \
+	$(RECORD_FAULTS)/count_on_take_while_last_beat_waits.patch:full \
+	$(RECORD_FAULTS)/report_port_reset_from_pin.patch:reset_record
+RECORD_CASE_COPIES := $(ECO_BUILD)/simulation/record_cases
+
+# $(call record_case,RTL_DIR,TEST,LOG) prints the run's verdict line. The
+# arguments may be shell variables.
+record_case = $(call simulate,ssba_tb,$(SRAM_MODEL) $(addprefix $(1)/,$(RTL)) $(ECO_SRC)/tb/ssba_tb.sv,+test=$(2) \
+	+cases=$(ECO_SRC)/tests/cases) > $(3) 2>&1; grep -E '^BENCH (PASS|FAIL)$$' $(3) | tail -n 1 || true
+
+record-cases-selftest: $(ECO_SRC)/ready
+	@mkdir -p $(ECO_LOGS)
+	@status=0; \
+	for pair in $(RECORD_CASE_FAULTS); do \
+		patch=$${pair%:*}; run=$${pair##*:}; name=$$(basename $$patch .patch); \
+		copy=$(RECORD_CASE_COPIES)/$$name; log=$(ECO_LOGS)/record_cases_$$name.log; \
+		verdict=$$($(call record_case,$(ECO_SRC),$$run,$(ECO_LOGS)/record_cases_$$run.log)); \
+		if [ "$$verdict" != "BENCH PASS" ]; then \
+			tail -n 20 $(ECO_LOGS)/record_cases_$$run.log; \
+			echo "record-cases-selftest: test=$$run does not pass on the patched RTL"; status=1; continue; \
+		fi; \
+		rm -rf $$copy; mkdir -p $$copy/rtl; cp $(ECO_RTL) $$copy/rtl/; \
+		if ! patch -s -p1 -d $$copy < $$patch; then \
+			echo "record-cases-selftest: $$name: the patch does not apply"; status=1; continue; \
+		fi; \
+		verdict=$$($(call record_case,$$copy,$$run,$$log)); \
+		if [ "$$verdict" = "BENCH FAIL" ]; then \
+			grep -m 1 '^ERROR' $$log || true; echo "record-cases-selftest: $$name: caught by test=$$run"; \
+		elif [ "$$verdict" = "BENCH PASS" ]; then \
+			echo "record-cases-selftest: $$name: NOT caught by test=$$run"; status=1; \
+		else \
+			tail -n 20 $$log; echo "record-cases-selftest: $$name: test=$$run ended without a verdict"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # OWN CHECKS OF THE ECO
 # The release's checks on the ECO's netlist and layout, with the patched
 # RTL for the reset simulation. One chain runs 16 flops longer, which the
@@ -156,7 +201,7 @@ ECO_CHAIN_FLOPS := 16
 eco-own-checks: $(ECO_NETLIST) $(ECO_DEF) $(ECO_BUILD)/6_3_timing.odb $(ECO_SRC)/ready
 	$(MAKE) --no-print-directory scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
 		vt-mix vt-mix-selftest insertion insertion-selftest $(ECO_CHECK_VARS)
-	$(MAKE) --no-print-directory eco-floorplan-check record-wrap record-wrap-selftest
+	$(MAKE) --no-print-directory eco-floorplan-check record-wrap record-wrap-selftest record-cases-selftest
 	python3 scripts/clock_layers.py $(ECO_DEF)
 
 eco-floorplan-check: $(ECO_DEF) $(ECO_BUILD)/1_synth.v

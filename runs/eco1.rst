@@ -191,13 +191,9 @@ What failed on the way
 Not covered
 -----------
 
-* ``test=reset_pass`` checks only record number 0, because none of its
-  segments sends more than one record.
-* No run holds ``res_tready`` low on a record's last beat for long. The long
-  holds of ``test=full`` and ``test=reset_record`` stall beat 0 while the
-  number is still 0, so a counter that advances without ``res_tready`` is
-  caught only by the random stalls of the back-pressure runs.
-* No run puts a reset on the same edge as a last beat's transfer.
+* Numbers other than 0 around the resets of ``test=reset_pass``, a long
+  hold on a last beat and a reset on a last beat's transfer are now covered
+  by the cases in the run record "Bench cases for the record number".
 * The wrap from 65,535 to 0 is simulated on the RTL only. The netlists
   rest on ``equiv``, ``rtl`` and ``make eco-equiv`` for it.
 * The floorplan check's own chain-cut selftest does not apply to a routed
