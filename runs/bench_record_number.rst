@@ -174,12 +174,36 @@ run               segments             whole records       cycles
 Sign-off's simulation of all twelve runs of ``ssba_eco1`` took 1.195 s before
 and 1.368 s after (``rtl_simulation_s``), and 1.716 s for ``ssba_fast``.
 
+Run bench-rn
+------------
+
+``signoff run signoff/ssba_eco1.toml -j 6 --only
+lock,design,bench,coverage,mutants --record`` and the same for
+``signoff/ssba_fast.toml``, side by side on commit e172b40 with the lock
+compared. Both passed all five groups (``lock`` 2 of 2, ``design`` 14 of 14,
+``bench`` 15 of 15, ``coverage`` 3 of 3, ``mutants`` 2 of 2), and no figure
+moved:
+
+=================  ===========================  ===========================
+figure             ``ssba_eco1``                ``ssba_fast``
+=================  ===========================  ===========================
+cycles per SSB     1,647                        1,647
+line coverage      99.676% (922 of 925)         99.676% (922 of 925)
+branch coverage    98.853% (431 of 436)         98.853% (431 of 436)
+mutants, all       90% (27 of 30)               90% (27 of 30)
+mutants, control   85% (17 of 20)               85% (17 of 20)
+=================  ===========================  ===========================
+
+These equal release-2.1's, and ``--record`` left ``runs/signoff.csv`` as it
+was. The six survivors are the same as before (run record "Mutants"). None
+of them is in the record number, so the new lines kill no new mutant of the
+draw.
+
 Not run or not covered
 ----------------------
 
-* ``gatesim``, ``coverage`` and ``mutants`` were not run on the changed
-  bench, so the netlist runs of the new lines and the mutant score are not
-  yet measured.
+* ``gatesim`` was not run on the changed bench in this run. It runs in the
+  release run.
 * The faulty copies ran on the project's simulator only, not on sign-off's.
   The first copy depends on the counter starting unknown, which the
   four-state simulator gives. A two-state start at an odd value would fail it

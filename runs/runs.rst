@@ -222,3 +222,33 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,795 (``ssba_fast``)
      - ``fast_gating.rst``
+   * - bench-rn
+     - e172b40
+     - sign-off lock, design, bench, coverage, mutants of ``ssba_eco1`` and ``ssba_fast``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``bench_record_number.rst``
+   * - ci-before
+     - cf68357
+     - CI, through placement
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
+     - ``ci_time.rst``
+   * - ci-after
+     - b62ff14
+     - CI, through placement
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
+     - ``ci_time.rst``
