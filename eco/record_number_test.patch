@@ -1,11 +1,3 @@
-diff --git a/model/__pycache__/gen_cases.cpython-311.pyc b/model/__pycache__/gen_cases.cpython-311.pyc
-new file mode 100644
-index 0000000..a16f03c
-Binary files /dev/null and b/model/__pycache__/gen_cases.cpython-311.pyc differ
-diff --git a/model/__pycache__/test_model.cpython-311.pyc b/model/__pycache__/test_model.cpython-311.pyc
-new file mode 100644
-index 0000000..d65e101
-Binary files /dev/null and b/model/__pycache__/test_model.cpython-311.pyc differ
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index f6774f7..a3af313 100644
 --- a/model/gen_cases.py
@@ -52,7 +44,7 @@ index f6774f7..a3af313 100644
      return items
  
  
-@@ -181,18 +196,51 @@ def reset_pass():
+@@ -181,18 +196,52 @@ def reset_pass():
          items.append(("comment", f"reset during {name}"))
          items.append(("beats", good_ssb(160 + number)))
          items.append(("reset_wait", wait))
@@ -67,8 +59,9 @@ index f6774f7..a3af313 100644
 +        items.append(("beats", good_ssb(next(numbers))))
 +        items.append(("reset_wait", wait))
 +
-+    items.append(("comment", "three records after the last reset"))
-+    for number in (170, 173, 174):
++    items.append(("comment", "three records after the last reset, the first at N = 4 as before"))
++    items.append(("beats", good_ssb(170)))
++    for number in (173, 174):
 +        items.append(("beats", good_ssb(number, iterations=1)))
      return items
  
@@ -106,7 +99,7 @@ index f6774f7..a3af313 100644
  
  
  @functools.lru_cache(maxsize=None)
-@@ -297,6 +345,9 @@ CASE_BUILDERS = {
+@@ -297,6 +346,9 @@ CASE_BUILDERS = {
  
  # FILE TEXT
  
@@ -116,7 +109,7 @@ index f6774f7..a3af313 100644
  def case_text(items):
      stim = [f"# {BANNER}"]
      expected = [f"# {BANNER}"]
-@@ -315,10 +366,12 @@ def case_text(items):
+@@ -315,10 +367,12 @@ def case_text(items):
              stim.append(f"# {value}")
          elif kind == "hold":
              stim.append(f"HOLD {value}")
@@ -130,7 +123,7 @@ index f6774f7..a3af313 100644
      close_segment()
      return "\n".join(stim) + "\n", "\n".join(expected) + "\n"
  
-@@ -343,14 +396,29 @@ line                 meaning
+@@ -343,14 +397,29 @@ line                 meaning
                       hold ``rst_n`` low for 4 cycles
  ``RESET RECORD b``   wait until beat b of the next record is transferred, then
                       reset as above
@@ -160,7 +153,7 @@ index f6774f7..a3af313 100644
  
  Signals are at -6 dBFS with 3% EVM unless stated, at 30 kHz subcarrier spacing.
  
-@@ -365,7 +433,9 @@ case              contents
+@@ -365,7 +434,9 @@ case              contents
  ``malformed``     data without a configuration, a configuration without
                    data, a short SSB, a long SSB, a configuration inside an
                    SSB and two short SSBs in a row, each followed by a good SSB
@@ -171,7 +164,7 @@ index f6774f7..a3af313 100644
  ``offsets``       timing offsets up to 2.3 us and frequency offsets up to
                    1500 Hz, every DMRS index
  ``lowlevel``      -24 dBFS at 1% EVM, gain phases of 0, 90, 180 and 270
-@@ -373,9 +443,16 @@ case              contents
+@@ -373,9 +444,16 @@ case              contents
                    phasor entries on both sides of every quadrant edge
  ``reset_ingest``  reset after 100 data beats of an SSB, then two SSBs
  ``reset_pass``    reset during fit pass 1, residual pass 1, the search, fit
@@ -191,7 +184,7 @@ index f6774f7..a3af313 100644
  ``search``        SSBs without DMRS, so that every search score is zero, SSBs
                    whose DMRS carries two hypotheses with scores a few percent
                    apart or tied, at full level and 48 dB down, and SSBs with
-@@ -392,10 +469,14 @@ def generate():
+@@ -392,10 +470,14 @@ def generate():
  
  
  def main():

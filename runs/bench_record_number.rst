@@ -54,7 +54,9 @@ run                drives                           checks
                    fourth SSB, then one record      2 after the last reset
                    and a reset during residual
                    pass 4 of a second SSB, then
-                   three records
+                   three records, the first of
+                   them the SSB at N = 4 that
+                   ended the case before
 ``full``           after the seven held SSBs, the   record 6 taken whole after the
                    last beat of record 6 held       hold with number 6, records 7
                    6,000 cycles (the longest hold   and 8 with numbers 7 and 8, and
@@ -68,6 +70,14 @@ run                drives                           checks
                    ``1`` on record 1, then two      number 1, and 0 then 1 after
                    records                          every reset
 =================  ===============================  ===============================
+
+A first version of the case sent the SSB that ended release 2.1's
+``reset_pass`` at N = 1 instead of N = 4, which would have taken four
+iterations out of the run. It now comes first after the last reset at N = 4
+as before, and every line of release 2.1's ``reset_pass``, ``full`` and
+``reset_record`` stands unchanged in the new cases (release 2.1's lines are
+a subsequence of the new ones, checked line by line); the other nine cases
+are unchanged. Its run takes 13,462 cycles in the simulator.
 
 The new segments of ``reset_pass`` need longer waits than the first five,
 because the passes of the interrupted SSB start only once the report unit has
@@ -139,7 +149,10 @@ test=reset_record`` and ended with status 2.
 Runs
 ----
 
-All on the working tree over commit cf68357, with the simulator at 4 threads.
+All on the working tree over commit cf68357, with the simulator at 4 threads,
+on the first version of ``reset_pass``. On the restored case ``make
+eco-model-test record-cases-selftest record-wrap record-wrap-selftest``
+passed again (79 model tests, 3 of 3 faulty copies caught).
 
 ================================================================  ==========================================
 command                                                           result
@@ -166,7 +179,7 @@ The stricter runs against release 2.1's (simulator, the patched RTL):
 ================  ===================  ==================  =================
 run               segments             whole records       cycles
 ================  ===================  ==================  =================
-``reset_pass``    6, then 8            1, then 7           8,562, then 12,192
+``reset_pass``    6, then 8            1, then 7           8,562, then 13,462
 ``full``          1, then 1            7, then 9           16,648, then 22,657
 ``reset_record``  4, then 7            4, then 10          17,601, then 20,818
 ================  ===================  ==================  =================
@@ -180,7 +193,9 @@ Run bench-rn
 ``signoff run signoff/ssba_eco1.toml -j 6 --only
 lock,design,bench,coverage,mutants --record`` and the same for
 ``signoff/ssba_fast.toml``, side by side on commit e172b40 with the lock
-compared. Both passed all five groups (``lock`` 2 of 2, ``design`` 14 of 14,
+compared, and again without ``--record`` as run bench-rn-2 on the case with
+the N = 4 SSB restored (the commit after b62ff14's record). Both runs of
+both configurations passed all five groups (``lock`` 2 of 2, ``design`` 14 of 14,
 ``bench`` 15 of 15, ``coverage`` 3 of 3, ``mutants`` 2 of 2), and no figure
 moved:
 

@@ -232,6 +232,16 @@ and later are of the two-lane RTL.
      - not run
      - not run
      - ``bench_record_number.rst``
+   * - bench-rn-2
+     - the commit after 20310cf
+     - as bench-rn, with ``reset_pass``'s N = 4 SSB restored
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``bench_record_number.rst``
    * - ci-before
      - cf68357
      - CI, through placement
