@@ -194,7 +194,7 @@ Run bench-rn
 lock,design,bench,coverage,mutants --record`` and the same for
 ``signoff/ssba_fast.toml``, side by side on commit e172b40 with the lock
 compared, and again without ``--record`` as run bench-rn-2 on the case with
-the N = 4 SSB restored (the commit after b62ff14's record). Both runs of
+the N = 4 SSB restored (commit 39fe9f7). Both runs of
 both configurations passed all five groups (``lock`` 2 of 2, ``design`` 14 of 14,
 ``bench`` 15 of 15, ``coverage`` 3 of 3, ``mutants`` 2 of 2), and no figure
 moved:

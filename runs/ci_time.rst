@@ -29,7 +29,9 @@ Both runs were ``.ci/run`` on a clean clone with an empty ``HOME``, alone on
 the machine (15 cores). Run ci-before is commit cf68357 (release 2.1's
 documents), timed from a log that stamps each line as it arrives, so a step
 starts at its first line and ends at its last. Run ci-after is commit
-b62ff14, timed from ``build/ci_times.txt``.
+b62ff14, timed from ``build/ci_times.txt``. Commit 39fe9f7 later restored
+one SSB at N = 4 in ``test=reset_pass`` (about 1,300 more simulated cycles
+in one bench run), which was not timed again alone.
 
 .. list-table::
    :header-rows: 1

@@ -233,7 +233,7 @@ and later are of the two-lane RTL.
      - not run
      - ``bench_record_number.rst``
    * - bench-rn-2
-     - the commit after 20310cf
+     - 39fe9f7
      - as bench-rn, with ``reset_pass``'s N = 4 SSB restored
      - not run
      - not run
