@@ -69,28 +69,28 @@ through all eight chains (1,006 or 1,007 flops each), the four-state reset
 on the RTL and the final netlist, the Vt mix, insertion delay and the
 floorplan check, each with its self-test caught.
 
-===================================  ============  ============  ============
-figure                               route-3       route-4       route-5
-                                     (4 lanes)     (2 lanes)     (2 lanes)
-===================================  ============  ============  ============
-verdict                              PASS          FAIL (slew)   PASS
-die (um)                             223.0 x 159.8 195.4 x 140.4 195.4 x 140.4
-cells at sign-off, buffers aside     96,211        62,721        62,721
-cell area (um2)                      14,285        9,472         9,476
-setup at SS (sign-off)               +14.3 ps      +18.0 ps      +22.5 ps
-setup at FF (sign-off)                             +242.7 ps     +248.1 ps
-hold at FF / SS (sign-off)           +8.0 / +27.5  +8.3 / +27.1  +8.3 / +27.0
-worst slew at SS                                   324.1 ps      277.3 ps
-insertion max, skew (own, SS)        212.8, 21.0   212.4, 22.0   212.5, 22.3
-power, workload at TT                68.0 mW       56.3 mW       56.3 mW
-IR drop VDD / VSS                    0.85 / 0.75%  0.86 / 0.80%  0.86 / 0.80%
-TT std-cell leakage, before ECO      147.6 uW      94.4 uW       94.5 uW
-TT std-cell leakage, after ECO       102.6 uW      64.9 uW       65.1 uW
-Vt mix RVT / LVT / SLVT              70.2/22.1/7.7 72.7/20.5/6.8 72.8/20.5/6.8
-leaf clock length on M5 to M7        69%           57%           57%
-mutants, all / control               28/30, 17/20  26/30, 17/20  26/30, 17/20
-coverage lines / branches            99.7 / 98.8%  99.7 / 98.8%  99.7 / 98.8%
-===================================  ============  ============  ============
+===================================  =============  =============  =============
+figure                               route-3        route-4        route-5
+                                     (4 lanes)      (2 lanes)      (2 lanes)
+===================================  =============  =============  =============
+verdict                              PASS           FAIL (slew)    PASS
+die (um)                             223.0 x 159.8  195.4 x 140.4  195.4 x 140.4
+cells at sign-off, buffers aside     96,211         62,721         62,721
+cell area (um2)                      14,285         9,472          9,476
+setup at SS (sign-off)               +14.3 ps       +18.0 ps       +22.5 ps
+setup at FF (sign-off)                              +242.7 ps      +248.1 ps
+hold at FF / SS (sign-off)           +8.0 / +27.5   +8.3 / +27.1   +8.3 / +27.0
+worst slew at SS                                    324.1 ps       277.3 ps
+insertion max, skew (own, SS)        212.8, 21.0    212.4, 22.0    212.5, 22.3
+power, workload at TT                68.0 mW        56.3 mW        56.3 mW
+IR drop VDD / VSS                    0.85 / 0.75%   0.86 / 0.80%   0.86 / 0.80%
+TT std-cell leakage, before ECO      147.6 uW       94.4 uW        94.5 uW
+TT std-cell leakage, after ECO       102.6 uW       64.9 uW        65.1 uW
+Vt mix RVT / LVT / SLVT              70.2/22.1/7.7  72.7/20.5/6.8  72.8/20.5/6.8
+leaf clock length on M5 to M7        69%            57%            57%
+mutants, all / control               28/30, 17/20   26/30, 17/20   26/30, 17/20
+coverage lines / branches            99.7 / 98.8%   99.7 / 98.8%   99.7 / 98.8%
+===================================  =============  =============  =============
 
 Leakage is at TT 25 C from the leakage stage's report
 (``build/ssba/reports/leakage_eco.rpt``). Power at the workload falls from

@@ -11,21 +11,21 @@ Candidates were the 42,540 LVT and SLVT logic cells. 1,017 LVT and SLVT
 flops and clock gates and 505 cells on clock nets kept their Vt, so the
 clock network and its loads stay as routed.
 
-==========  =========  =======  =========  ========
-stage       threshold  swapped  put back   WNS (SS)
-==========  =========  =======  =========  ========
-before                                     +19.4 ps
-to RVT      300 ps          31          0  +19.4 ps
-to RVT      200 ps         239          0  +19.4 ps
-to RVT      150 ps       1,029          0  +19.4 ps
-to RVT      100 ps       5,584          0  +19.5 ps
-to RVT       70 ps       6,620         32  +16.7 ps
-to RVT       50 ps       4,276        892  +15.5 ps
-to RVT       35 ps       3,206      4,112  +15.0 ps
-SLVT to LVT 100 ps          37          0  +15.0 ps
-SLVT to LVT  50 ps         584        584  +15.0 ps
-SLVT to LVT  35 ps         821          7  +15.1 ps
-==========  =========  =======  =========  ========
+===========  =========  =======  =========  ========
+stage        threshold  swapped  put back   WNS (SS)
+===========  =========  =======  =========  ========
+before                                      +19.4 ps
+to RVT       300 ps     31       0          +19.4 ps
+to RVT       200 ps     239      0          +19.4 ps
+to RVT       150 ps     1,029    0          +19.4 ps
+to RVT       100 ps     5,584    0          +19.5 ps
+to RVT       70 ps      6,620    32         +16.7 ps
+to RVT       50 ps      4,276    892        +15.5 ps
+to RVT       35 ps      3,206    4,112      +15.0 ps
+SLVT to LVT  100 ps     37       0          +15.0 ps
+SLVT to LVT  50 ps      584      584        +15.0 ps
+SLVT to LVT  35 ps      821      7          +15.1 ps
+===========  =========  =======  =========  ========
 
 A put-back count includes cells swapped in earlier rounds of the same stage.
 
@@ -56,17 +56,17 @@ sign-off on route-1 (+24.7 against +31.8 ps).
 Result
 ------
 
-=======================================  ==========  ==========
-figure                                   before      after
-=======================================  ==========  ==========
-cells moved to RVT                                   15,949
-SLVT cells moved to LVT                              851
-TT 25 C leakage, standard cells          121.9 uW    93.5 uW (23.3% less)
-TT 25 C leakage, with the SRAMs' view    1.153 mW    1.125 mW
-setup WNS at SS (flow, extracted)        +19.4 ps    +15.1 ps
-hold WNS over SS and FF (flow)           +8.6 ps     +8.6 ps
-Vt mix, RVT / LVT / SLVT                 57.6 / 33.5 / 8.9%  72.9 / 20.8 / 6.3%
-=======================================  ==========  ==========
+=======================================  ===========  ==========================
+figure                                   before       after
+=======================================  ===========  ==========================
+cells moved to RVT                                    15,949
+SLVT cells moved to LVT                               851
+TT 25 C leakage, standard cells          121.9 uW     93.5 uW (23.3% less)
+TT 25 C leakage, with the SRAMs' view    1.153 mW     1.125 mW
+setup WNS at SS (flow, extracted)        +19.4 ps     +15.1 ps
+hold WNS over SS and FF (flow)           +8.6 ps      +8.6 ps
+Vt mix, RVT / LVT / SLVT                 57.6 / 33.5  / 8.9%  72.9 / 20.8 / 6.3%
+=======================================  ===========  ==========================
 
 The Vt mix is ``scripts/vt_mix.py`` on ``build/ssba/5_route.def`` and on
 the final DEF. The SRAMs' Liberty view is typical only and gives 1.03 mW of
@@ -94,15 +94,15 @@ the cause found on route-2 above (commit 8920087). On route-5
 and the stage's log: of 26,877 LVT and SLVT logic cells (675 sequential and
 403 clock cells kept), 9,728 moved to RVT and 2,059 SLVT cells to LVT.
 
-=======================================  ==========  ==========
+=======================================  ==========  =======================
 figure                                   before      after
-=======================================  ==========  ==========
+=======================================  ==========  =======================
 TT 25 C standard-cell leakage            94.5 uW     65.1 uW
 TT 25 C leakage with the SRAMs' view     1.126 mW    1.096 mW
 setup WNS at SS (flow)                   +27.8 ps    +15.0 ps
 hold WNS over SS and FF (flow)           +8.9 ps     +8.7 ps
 setup / hold at SS and FF (sign-off)                 +22.5 ps SS, +8.3 ps FF
-=======================================  ==========  ==========
+=======================================  ==========  =======================
 
 That is 31.1% less standard-cell leakage. No round had to go back whole.
 The 35 ps round to RVT put back 3,422 cells. Route-4, the same flow before

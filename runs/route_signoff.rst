@@ -9,17 +9,17 @@ the tree, global and detailed routing, fill and GDS (``make final``), then
 Flow figures
 ------------
 
-=====================================  ====================================
-figure                                 route-1
-=====================================  ====================================
-insertion delay at SS, flops           195.8 to 213.8 ps (limit 350)
-insertion delay at SS, SRAM clock pins 195.9 to 205.2 ps
-skew at SS (own script)                18.1 ps (target 40)
-hold buffers after the tree            898
-setup and hold after the tree          +19.5 ps, +10.0 ps (flow, SS)
-global route overflow                  1 track on 1 gcell edge at the end
-detailed route violations              0
-=====================================  ====================================
+======================================  ====================================
+figure                                  route-1
+======================================  ====================================
+insertion delay at SS, flops            195.8 to 213.8 ps (limit 350)
+insertion delay at SS, SRAM clock pins  195.9 to 205.2 ps
+skew at SS (own script)                 18.1 ps (target 40)
+hold buffers after the tree             898
+setup and hold after the tree           +19.5 ps, +10.0 ps (flow, SS)
+global route overflow                   1 track on 1 gcell edge at the end
+detailed route violations               0
+======================================  ====================================
 
 Sign-off, first whole run
 -------------------------

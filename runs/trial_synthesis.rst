@@ -8,22 +8,22 @@ tool's own estimate with ideal clocks and fan-out wires, before any repair.
 
 Run synth-1 (commit 0e5ad9c):
 
-=============  ======  ========  =====  ==========
-unit           cells   um2       flops  slack (ps)
-=============  ======  ========  =====  ==========
-ingest         1,519   216.0     391    +112
-store          741     104.4     131    +314
-refgen         5,054   756.9     1,106  -104
-lane 0         17,423  2,269.1   1,563  -115
-lane 1         17,169  2,241.9   1,519  -127
-lane 2         13,690  1,761.5   1,279  -165
-lane 3         13,497  1,740.7   1,237  -146
-search         12,255  1,745.8   1,545  -125
-seq (CORDIC)   15,316  1,964.1   2,005  -133
-report         969     142.2     275    +26
+=============  ======  ========  ======  ==========
+unit           cells   um2       flops   slack (ps)
+=============  ======  ========  ======  ==========
+ingest         1,519   216.0     391     +112
+store          741     104.4     131     +314
+refgen         5,054   756.9     1,106   -104
+lane 0         17,423  2,269.1   1,563   -115
+lane 1         17,169  2,241.9   1,519   -127
+lane 2         13,690  1,761.5   1,279   -165
+lane 3         13,497  1,740.7   1,237   -146
+search         12,255  1,745.8   1,545   -125
+seq (CORDIC)   15,316  1,964.1   2,005   -133
+report         969     142.2     275     +26
 reset, top     66      7.7       11
 total          97,699  12,950.3  11,062
-=============  ======  ========  =====  ==========
+=============  ======  ========  ======  ==========
 
 Run after commit 1856e16 (read registers in the lanes, one CORDIC
 micro-rotation a cycle, 48-bit search sums): 96,434 cells, 12,834 um2, 11,071
