@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is commit 39fe9f7, and the commits after it add documents.
+It changes no RTL, no layout and no view: the final DEFs of ``ssba``, ``ssba_eco1`` and ``ssba_fast`` and their
+hand-off views are release 2.1's. It closes the three thin cases of the
+record number that release 1.1 left open, puts the grade's own bench and
+equivalence into CI, brings CI back under 20 minutes and shortens the
+README.
+
+* Bench. ``test=reset_pass`` now checks record numbers 0 to 2 on both sides
+  of two more resets (every line of release 2.1's case stands in it), ``test=full`` holds a last beat for 6,000 cycles with
+  the number at 6, and ``test=reset_record`` puts ``rst_n`` on the edge that
+  takes a last beat and one edge before and after it. They are in
+  ``eco/record_number_test.patch``, so they run on the ECO's and the
+  grade's copies, and release 1.0's bench is as it was. Sign-off allows
+  twelve runs, so the three runs became stricter and no run was added.
+  Three faulty copies of the patched RTL that release 2.1's cases pass are
+  each caught by their case (``make record-cases-selftest``). Run record
+  "Bench cases for the record number". This closes the three thin cases
+  listed open in release 1.1.
+* Reset at the result stream. The specification ("Record number") and the
+  interface ("Reset") now state the rule exactly: a last beat taken by the
+  second edge of a reset completes its record with its own number, and the
+  first record after every reset carries 0. The RTL is unchanged.
+* CI. The grade's bench group on the doubly patched RTL, the equivalence of
+  its placed netlist with that RTL and release 1.0's placed-design checks on
+  the grade join CI, with the record-number cases' selftest. The steps run
+  side by side in one make, and ``make ci`` ends with a table of every
+  step's time. ``.ci/run`` took 539 s alone on the machine (run ci-after),
+  against 1,280 s at release 2.1 (run ci-before). Run record "CI time".
+* Documents. The README holds one table of targets against results, and the
+  release history and release 2.0's figures moved here. The make targets
+  and CI are on the new flow page.
+
+The release run release-2.1.1 (``make signoff SIGNOFF_ARGS="--release -j
+8"`` on commit 39fe9f7 from an empty ``build/``) gave SIGNOFF PASS for
+``ssba`` (29 checks), ``ssba_eco1`` (30) and ``ssba_fast`` (30) with
+``lock``, ``goals`` and ``record`` judged for all three and ``frozen`` for
+the last two, and the own checks passed on all three (154 minutes). The
+final DEFs equal release-2.1's (32680c0c..., 37490438..., 520ecf9a...), and
+every figure of the three reports equals release-2.1's but for the bench's
+simulation time. Run record "Release run release-2.1.1".
+
 Release 2.1
 -----------
 

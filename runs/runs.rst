@@ -262,3 +262,13 @@ and later are of the two-lane RTL.
      - not run
      - not judged
      - ``ci_time.rst``
+   * - release-2.1.1
+     - 39fe9f7
+     - sign-off of all three, ``--release``
+     - +22.5 (``ssba``), +21.7 (``ssba_eco1``), +20.6 (``ssba_fast``)
+     - 0
+     - +8.3 ps (FF, ``ssba``), +10.3 ps (FF, ``ssba_fast``)
+     - as release-2.1
+     - 0 router, 0 DRC
+     - 9,476, 9,492, 9,795
+     - ``release_2_1_1.rst``
