@@ -9,7 +9,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+# The SRAM's LEF: release 1.0's macro unless SYNTH_MACRO names another.
+set synth_macro fakeram_256x64
+if {[info exists ::env(SYNTH_MACRO)]} {
+    set synth_macro $::env(SYNTH_MACRO)
+}
+read_lef $platform/lef/$synth_macro.lef
 flow_source $platform/setRC.tcl
 
 # The platform bars the fractional sizes. Flops without a scan twin
