@@ -735,3 +735,4 @@ mutant-relations-selftest: tests/cases/mutants/selftest/reset_rst_port_stuck_1.r
 	fi
 include eco/eco1.mk
 include fast/fast.mk
+include compact/compact.mk

@@ -5,6 +5,8 @@ import pya
 
 platform = pathlib.Path(platform)
 vts = ("R", "L", "SL")
+# The SRAM master: release 1.0's unless the caller passes -rd macro=NAME.
+macro = globals().get("macro", "fakeram_256x64")
 
 # LAYER MAP AND LEF
 tech = pya.Technology()
@@ -13,7 +15,7 @@ options = tech.load_layout_options
 config = options.lefdef_config
 config.lef_files = [str(platform / "lef" / "asap7_tech_1x_201209.lef")] + [
     str(platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts
-] + [str(platform / "lef" / "fakeram_256x64.lef")]
+] + [str(platform / "lef" / f"{macro}.lef")]
 options.lefdef_config = config
 
 layout = pya.Layout()

@@ -187,3 +187,11 @@ proc load_design {path {corners slow}} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   }
 }
+
+# DERIVATIVES
+# A derivative that runs these scripts names its own settings file in
+# SETTINGS, read last, so that it overrides only what it changes. The
+# released configurations set none.
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+}
