@@ -149,3 +149,6 @@ $(COMPACT_BUILD)/final/$(DESIGN).png: $(COMPACT_BUILD)/final/$(DESIGN).def flow/
 	@QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(COMPACT_SETTINGS) \
 		openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(COMPACT_LOGS)/6_picture.log 2>&1 || { tail -n 40 $(COMPACT_LOGS)/6_picture.log; exit 1; }
+
+include compact/bench.mk
+include compact/checks.mk
