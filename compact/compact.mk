@@ -152,3 +152,22 @@ $(COMPACT_BUILD)/final/$(DESIGN).png: $(COMPACT_BUILD)/final/$(DESIGN).def flow/
 
 include compact/bench.mk
 include compact/checks.mk
+
+# TRIAL GLOBAL ROUTE ON THE PLACEMENT
+# The channel width is judged here, before the tree: the route stage's
+# global route on the placed database, with its congestion report, and a
+# picture of the estimated congestion drawn by the open tool.
+.PHONY: compact-trial
+
+$(COMPACT_BUILD)/trial/place.guide: $(COMPACT_BUILD)/4_place.odb flow/route_guides.tcl flow/route_global.tcl
+	$(call run_compact,flow/route_guides.tcl,$<,$@,$(COMPACT_LOGS)/trial_route.log)
+	@grep -E 'GRT-9011|^Total ' $(COMPACT_LOGS)/trial_route.log
+
+$(COMPACT_BUILD)/trial/congestion.png: $(COMPACT_BUILD)/4_place.def compact/congestion.tcl
+	@mkdir -p $(@D) $(COMPACT_LOGS)
+	@echo "picture: $@, log in $(COMPACT_LOGS)/trial_picture.log"
+	@QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(COMPACT_SETTINGS) \
+		openroad -threads $(THREADS) -no_init -no_splash -exit compact/congestion.tcl \
+		> $(COMPACT_LOGS)/trial_picture.log 2>&1 || { tail -n 40 $(COMPACT_LOGS)/trial_picture.log; exit 1; }
+
+compact-trial: $(COMPACT_BUILD)/trial/place.guide $(COMPACT_BUILD)/trial/congestion.png
