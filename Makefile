@@ -252,7 +252,8 @@ early: $(EARLY_INPUT)
 
 # The sign-off command first, then the project's own checks on the routed
 # netlist and layout, then the same for the record-number ECO on that
-# layout and for the 1.2 GHz grade; the target fails if any of them fails.
+# layout, for the 1.2 GHz grade and for the derivative with 128-word SRAMs;
+# the target fails if any of them fails.
 # SIGNOFF_ARGS passes options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 FINAL_NETLIST := $(BUILD)/5_3_leakage.v
@@ -263,6 +264,7 @@ signoff: $(BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/
 		VT_INPUT=$(BUILD)/final/$(DESIGN).def || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) fast-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 own-checks: scan-sim scan-sim-selftest reset-sim reset-sim-netlist reset-sim-selftest \
