@@ -5,7 +5,7 @@ One row per run that decided something. Slack is setup at SS with 5% OCV
 and 28 ps uncertainty, on ideal clocks until the clock tree exists. Overflow
 is the placer's final overflow until a global route has been run. Area is the
 standard-cell area of the netlist at that stage (the eight SRAMs add 5,618
-um2). Hold, routing overflow and DRC need the clock tree and the router.
+um2, and 2,889 um2 in ``ssba_compact``). Hold, routing overflow and DRC need the clock tree and the router.
 Runs up to route-3 are of the four-lane RTL and stay as history; synth-2
 and later are of the two-lane RTL.
 
@@ -272,3 +272,25 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,476, 9,492, 9,795
      - ``release_2_1_1.rst``
+   * - compact-trial
+     - 8ca1c42
+     - ``ssba_compact``: synthesis at 941 ps, placement with scan, trial
+       global route
+     - +40.8 (placed, ideal clocks)
+     - 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 8,488 (synthesis)
+     - ``compact_trial.rst``
+   * - compact-1
+     - eed53be
+     - ``ssba_compact`` to GDS, sign-off with ``--record``, own checks and
+       views
+     - +15.3 (sign-off, SS)
+     - 0
+     - +9.8 ps (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,502
+     - ``compact_signoff.rst``

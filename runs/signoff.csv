@@ -12,6 +12,19 @@ ssba,setup_slack_ns,0.02249
 ssba,synth_cells,62823
 ssba,timed_endpoints,33528
 ssba,wire_length_um,357620
+ssba_compact,bench_ssb_cycles,1647
+ssba_compact,cell_area_um2,9501.82
+ssba_compact,core_area_um2,17062.1
+ssba_compact,die_area_um2,22434.5
+ssba_compact,excepted_endpoints,0
+ssba_compact,exceptions,2
+ssba_compact,hold_slack_ns,0.00976
+ssba_compact,period_ns,0.941
+ssba_compact,power_mw,35.427
+ssba_compact,setup_slack_ns,0.015339
+ssba_compact,synth_cells,62920
+ssba_compact,timed_endpoints,33608
+ssba_compact,wire_length_um,344848
 ssba_eco1,bench_ssb_cycles,1647
 ssba_eco1,cell_area_um2,9492.31
 ssba_eco1,core_area_um2,17595.1
