@@ -478,3 +478,54 @@ finding's fix is in the specification's section "SRAM clock gating
      - the record of release 2.0's power (``runs/fast_power.rst``), which
        counts the enables in the workload run; sign-off ``power`` of
        ``ssba_fast`` (run fast-2)
+
+Derivative with 128-word SRAMs
+------------------------------
+
+The plan of release 3.0 (``ssba_compact``, eight ``fakeram7_128x64`` in an
+outline at 54% starting utilization) was reviewed by one reviewer with no
+part in it, who read the requirements, the plan, the released store, SRAM
+wrapper, sequencer and ingest RTL, the patches, the floorplan scripts and
+run records, the kit's views of both SRAMs and the derivative's limits. The
+row against the core, the outline and die area within the floorplan
+check's tolerances, the channel and edge-pin routing, the power and IR
+estimates, the SRAM read and gate-enable paths at 941 ps, insertion, the
+address range in ingest and the sequencer, reset and shift were found
+sound. Each finding's fix is in the specification's section "Derivative
+with 128-word SRAMs (release 3.0)" and the derivative's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The store passes the wrapper ``{1'b0, bank_address}``, so an
+       assertion that bit 7 is 0 checks a constant and passes a sequencer
+       fault that reads words 100 to 127. Synthesis flattens the wrapper,
+       so netlist runs would not carry such an assertion either.
+     - minor
+     - The project's model of ``fakeram7_128x64`` reports every enabled
+       access at word 100 or above, and every RTL and netlist run loads
+       it.
+     - sign-off ``bench`` and ``gatesim`` of ``ssba_compact`` (run
+       compact-1); ``make compact-model-selftest``, in which the faulty
+       copy ``tests/cases/compact/read_word_100.patch`` passes the bench
+       with the check off and fails with it on
+   * - C2
+     - The area open to standard cells falls from about 17,600 to 17,100
+       um2, so release 1.0's densest placed window (63.1%) scales to about
+       64.9% against the 65% limit. An estimate, not shown to fail.
+     - minor
+     - The densest window is read from the trial placement that sets the
+       channel width. Regions or target density change before the outline
+       is fixed if it is over 65%.
+     - trial placement: 61.9% (run compact-trial,
+       ``runs/compact_trial.rst``); ``make
+       compact-placed-floorplan-check`` in CI, which fails on a window over
+       65% and whose selftest crowds three windows and adds a blockage
+       (60.5%, runs compact-1 and ci-3.0 on the same placed DEF)

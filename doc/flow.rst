@@ -19,17 +19,19 @@ OpenROAD's GUI draws the pictures offscreen. The platform is read from
 Configurations
 --------------
 
-The main branch builds three configurations, each in a build folder of its
+The main branch builds four configurations, each in a build folder of its
 own.
 
-==============  =======  ===============================================  ======================
-configuration   release  RTL                                              build folder
-==============  =======  ===============================================  ======================
-``ssba``        1.0      ``rtl/``                                         ``build/ssba/``
-``ssba_eco1``   1.1      ``rtl/`` with ``eco/record_number_rtl.patch``    ``build/ssba_eco1/``
-``ssba_fast``   2.1      as ``ssba_eco1``, then                           ``build/ssba_fast/``
-                         ``eco/sram_clock_gate_rtl.patch``
-==============  =======  ===============================================  ======================
+================  =======  ===============================================  ========================
+configuration     release  RTL                                              build folder
+================  =======  ===============================================  ========================
+``ssba``          1.0      ``rtl/``                                         ``build/ssba/``
+``ssba_eco1``     1.1      ``rtl/`` with ``eco/record_number_rtl.patch``    ``build/ssba_eco1/``
+``ssba_fast``     2.1      as ``ssba_eco1``, then                           ``build/ssba_fast/``
+                           ``eco/sram_clock_gate_rtl.patch``
+``ssba_compact``  3.0      as ``ssba_fast``, then                           ``build/ssba_compact/``
+                           ``compact/sram128_rtl.patch``
+================  =======  ===============================================  ========================
 
 Release 1.0's RTL, bench, model and cases stay as they were frozen, and
 the two script changes of release 2.1 leave its layout as it was, so make
@@ -45,6 +47,17 @@ synthesizes it at 833 ps and lays it out in release 1.0's die, core, SRAM
 row and pins. Its own floorplan script (``fast/floorplan.tcl``) comes
 first, and release 1.0's stage scripts follow with the grade's settings
 (``fast/settings.tcl``) and constraints (``constraints/ssba_fast*.sdc``).
+
+The derivative with 128-word SRAMs patches the grade's copy once more in
+``build/ssba_compact/src/`` (the SRAM wrapper takes ``fakeram7_128x64``
+with address bits [6:0]), synthesizes it at 941 ps with that macro's LEF
+and Liberty, and lays it out anew. It runs release 1.0's stage scripts
+throughout, the floorplan script included, which sizes the core from the
+derivative's own netlist at 54% and 1.4:1. The flow's settings read
+``compact/settings.tcl`` last when ``SETTINGS`` names it, and that file
+changes only the macro, its LEF and Liberty, and the default constraints
+(``constraints/ssba_compact*.sdc``). Without ``SETTINGS`` nothing changes,
+and release-1, eco1-1 and fast-2 rebuild to their final DEFs.
 Sign-off writes its results to ``build/signoff/<configuration>/``.
 
 Stages
@@ -102,6 +115,14 @@ setup slack by class of path at placement, after the tree and on the final
 layout, with the SRAM gate-enable and read classes and the SRAM clock pins'
 arrival and slew.
 
+The derivative's targets are ``compact-source``, ``compact-synth``,
+``compact-floorplan`` to ``compact-leakage`` and ``compact-final``, with
+the same outputs in ``build/ssba_compact/``. ``compact-trial`` runs the
+route stage's global route on the placed database and draws the estimated
+congestion (``compact/congestion.tcl``), which set the channel width.
+``compact-classes`` is the grade's class report, run from a copy in the
+build folder that names the derivative's SRAM.
+
 Continuous integration
 ----------------------
 
@@ -126,8 +147,16 @@ Continuous integration
   doubly patched RTL (``fast-placed-equiv``), the early sign-off on its
   placed DEF (``fast-early``) and the grade's placed floorplan check with
   its self-test (``fast-placed-floorplan-check``).
+* ``ssba_compact``: sign-off's lock, design and bench groups on the triply
+  patched copy with the derivative's SRAM model
+  (``compact-bench-signoff``), its synthesis at 941 ps through placement
+  with release 1.0's placed-design checks (``compact-ci-flow``), the
+  equivalence of its placed netlist with the triply patched RTL
+  (``compact-placed-equiv``), the early sign-off on its placed DEF
+  (``compact-early``) and its placed floorplan checks with their
+  self-tests (``compact-placed-floorplan-check``).
 
-Coverage and mutants of the two patched copies, and every check of a
+Coverage and mutants of the three patched copies, and every check of a
 routed layout, run in ``make signoff`` only.
 
 The steps run side by side in one make (``CI_JOBS``, six jobs, with the
@@ -146,10 +175,11 @@ Sign-off
 --------
 
 ``make signoff`` runs the sign-off command on ``ssba``'s final layout and
-then its own checks, and does the same for the ECO (``eco-signoff``) and
-for the grade (``fast-signoff``). It builds whatever is missing first and
+then its own checks, and does the same for the ECO (``eco-signoff``), for
+the grade (``fast-signoff``) and for the derivative
+(``compact-signoff``). It builds whatever is missing first and
 fails if any part fails. ``SIGNOFF_ARGS`` passes options such as
-``--release``, ``--record`` or ``-j`` to all three. A release run is
+``--release``, ``--record`` or ``-j`` to all four. A release run is
 ``make signoff SIGNOFF_ARGS="--release -j 8"`` from a clean checkout with
 an empty ``build/``, so that ``lock`` is judged. ``make early`` and ``make
 fast-early`` run the early sign-off on a placed DEF.
@@ -185,7 +215,13 @@ its self-test). ``fast-own-checks`` runs them on the grade with its own
 floorplan check (``fast/check_floorplan.py``) against release-1's outline,
 which judges the density windows on the placed layout and reports them on
 the final one, and with ``fast-sram-clock-check``, which traces each SRAM
-clock pin to its own bank's gate. The block is flat, so flat timing across
+clock pin to its own bank's gate. ``compact-own-checks`` runs them on
+the derivative with its SRAM model (its range check off in scan shift),
+its Liberty view and settings: release 1.0's floorplan check with the
+derivative's settings for its own outline, the grade's window check with
+the placed DEF as its reference, ``compact/check_sram_clock.py`` (the
+grade's SRAM clock check with the 128-word macro) and ``make
+compact-model-selftest``. The block is flat, so flat timing across
 levels does not apply.
 
 These targets give reports or proofs outside sign-off:
@@ -194,20 +230,21 @@ These targets give reports or proofs outside sign-off:
   mutant equal to the RTL, and ``mutant-relations`` proves a mutant by
   induction under a relation written beside its patch. Both fail while any
   survivor has no proof, and each has a self-test.
-* ``equiv``, ``eco-equiv`` and ``fast-equiv`` prove a netlist equal to its
+* ``equiv``, ``eco-equiv``, ``fast-equiv`` and ``compact-equiv`` prove a netlist equal to its
   RTL with ``scan_en`` held low and the scan outputs left out. ``equiv``
   takes the placed netlist, as in CI, unless ``EQUIVALENCE_NETLIST`` names
-  another, and the other two take their configuration's final netlist.
+  another, and the others take their configuration's final netlist.
 * ``ir-estimate`` is the flow's own static IR estimate for comparing grids.
   Sign-off's ``ir`` check gives the figures of record.
 * ``eco-report`` gives the ECO's timing and leakage before and after, and
-  ``fast-report`` the grade's cells and leakage recovery.
+  ``fast-report`` and ``compact-report`` the cells and leakage recovery of
+  the grade and the derivative.
 * ``scripts/drc_windows.py`` counts the die windows that DRC draws covered.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of all three configurations, each in
+``make handoff`` gathers the views of all four configurations, each in
 its build folder's ``handoff/``, and reads each view back with the open
 tools that load it. Pins must match the netlist's ports, and any warning
 fails but for the empty boxes of the kit's physical-only cells.
@@ -229,15 +266,20 @@ file                                  view
 model pin turned round, constraints that name a port that does not exist)
 and must catch each. ``make model-accuracy`` compares each port group's
 timing in the models with the block's own port timing. The ECO's and the
-grade's views are built the same way (``eco-handoff``, ``fast-handoff``),
-the grade's from ``constraints/ssba_fast_model.sdc`` and
-``constraints/ssba_fast_chip.sdc``.
+grade's and the derivative's views are built the same way
+(``eco-handoff``, ``fast-handoff``, ``compact-handoff``), the grade's from
+``constraints/ssba_fast_model.sdc`` and ``constraints/ssba_fast_chip.sdc``,
+the derivative's from ``constraints/ssba_model.sdc`` and
+``constraints/ssba_compact_chip.sdc`` with the 128-word macro's Liberty.
 
 The releases' layout pictures in ``runs/`` are ``final`` pictures
 reduced to 640 pixels: ``ssba_route.png`` (route-5, which release-1
 reproduces pixel for pixel), ``ssba_eco1_route.png`` (release 1.1),
 ``ssba_fast_route.png`` (fast-1, release 2.0) and
 ``ssba_fast_gated_route.png`` (fast-2, release 2.1).
+``ssba_compact_route.png`` (compact-1, release 3.0) and
+``ssba_compact_congestion.png`` (compact-trial) are reduced to 500
+pixels.
 
 Sources
 -------
@@ -253,7 +295,7 @@ Sources
   and the mutant patches with their relations.
 * ``constraints/``: the flow's constraints, the sign-off modes ``func`` and
   ``shift``, and the constraints of the block's timing views, for ``ssba``
-  and for ``ssba_fast``.
+  for ``ssba_fast`` and for ``ssba_compact``.
 * ``flow/``: the stage scripts and the flow's settings.
 * ``scripts/``: the own checks, the chain tracing, the IR estimate, the
   clock wiring and DRC window reports, and the hand-off read-back and model
@@ -262,6 +304,8 @@ Sources
   make include) and the SRAM clock-gate patch of the grade.
 * ``fast/``: the grade's make include, settings, floorplan script,
   worst-path report, floorplan check, SRAM clock check and design file.
+* ``compact/``: the derivative's RTL patch, settings, make includes, SRAM
+  model, congestion picture script, SRAM clock check and design file.
 * ``signoff/``: the sign-off configurations, the locked limits and the
   pending list.
 * ``runs/``: the table of runs and a record of each run that decided

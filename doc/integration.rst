@@ -126,6 +126,58 @@ fast-2 (``runs/fast_gating.rst``).
   and +27.6 ps of hold in ``func`` at SS, and +12.1 ps of hold in
   ``shift`` at FF.
 
+Release 3.0: the derivative with 128-word SRAMs
+------------------------------------------------
+
+Release 3.0 is ``ssba_compact``, for a chip that places two analyzers and
+wants the smallest block. Its ports, their names, directions, budgets and
+cycle behaviour, the modes, the module name ``ssba``, the pin sides and the
+pin order are those of release 2.1's ``ssba_fast`` at release 1.0's clock
+of 941 ps, with release 1.0's port budgets (380 ps ``re_*`` in, 420 ps
+``re_tready`` out, 470 ps elsewhere; shift at 5.0 ns). The outline and the
+pin positions are new, so the block is not a drop-in for release 1.0 and
+the chip takes a new abstract, new timing views and a new supply strap
+pattern. The views lie in ``build/ssba_compact/handoff/`` (``make
+handoff`` builds all four sets) and have the same names. The figures are
+from run compact-1 (``runs/compact_signoff.rst``).
+
+* Outline: 176.040 x 127.440 um (abstract ``SIZE 176.04 BY 127.44``,
+  22,434.5 um2, against release 1.0's 195.426 x 140.400 um), origin at the
+  lower left corner, the eight SRAMs in one row along the north edge, no
+  pins on that edge.
+* Pins: west 133 (``rst_n`` at 4.140 um, the stream above it up to
+  ``re_tvalid`` at 97.680 um, M4 and M6 alternating, 0.652 to 2.016 um
+  apart); east 67 (``res_tdata[0]`` at 6.156 um up to ``res_tvalid`` at
+  97.692 um, M4 and M6 alternating); south 18 on M5 from 7.548 to
+  168.492 um, ``clk`` at 87.996 um and ``scan_en`` at 92.028 um. The order
+  along each edge is release 1.0's.
+* Supply: 16 VDD straps (centres 10.360 to 172.360 um) and 16 VSS straps
+  (7.560 to 169.560 um) on M9, 1.6 um wide, at 10.8 um, north to south
+  over the core. The abstract obstructs M1 to M9 over the outline.
+* Power on the workload is 35.4 mW at TT (estimate; 13.4 mW the SRAMs),
+  about 51 mA at 0.7 V. The static IR drop is 0.86% on VDD and 0.77% on
+  VSS with ideal supplies on the M9 pins, against the block's 1.5%.
+* Insertion from the rising edge at ``clk`` with no derate is 142.8 to
+  175.8 ps at SS and 93.0 to 122.0 ps at FF (block, OpenSTA), against
+  release 1.0's 145.5 to 176.4 and 92.5 to 118.0 ps. With the block's own
+  constraints at SS every clock pin lies between 180.2 and 203.6 ps
+  (``make compact-own-checks``), and the port registers within 9.6 ps of
+  the mean arrival (sign-off ``clocks``).
+* The models ask 233.7 ps of setup at ``res_tready`` at SS (release 1.0:
+  182.8 ps) and give ``res_*`` a clock to output of 512.7 ps (523.6 ps)
+  and ``re_tready`` 363.0 ps (346.9 ps), insertion included (``make
+  compact-model-accuracy``). The 470 ps input delay on ``res_tready``
+  holds with 15.3 ps of slack at SS, the block's worst setup path.
+* On the hand-off views the block's constraints give +12.3 ps of setup and
+  +24.3 ps of hold in ``func`` at SS, and +12.6 ps of hold in ``shift`` at
+  FF.
+* Scan: eight chains of 1,008 (chains 0 and 4, not inverting) or 1,009
+  flops (inverting), 8,070 scan flops. Every SRAM clock gate passes the
+  clock while ``scan_en`` is high, as in release 2.1.
+* Each SRAM is a ``fakeram7_128x64``, an empty cell in the GDS like the
+  256-word macro, with the same typical-only timing view, so the notes in
+  "What the views leave out" hold with its name.
+
 Views
 -----
 

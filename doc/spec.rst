@@ -631,3 +631,96 @@ unedited on this RTL.
   budget counts from the gate's clock pin: the period less the setup
   uncertainty (28 ps), the gate's enable setup and OCV on the gate's clock.
   No multicycle or false path is used.
+
+Derivative with 128-word SRAMs (release 3.0)
+--------------------------------------------
+
+The derivative ``ssba_compact`` is release 2.1's function for a chip that
+places two analyzers and wants the smallest block. The store uses words 0
+to 99 of each bank (slot s owns banks 2s and 2s+1, and each holds the
+slot's 100 words), so 1,248 of the 2,048 words were never written. The
+kit's ``fakeram7_128x64`` holds the 100 words with 28 to spare in half the
+height. The RTL is release 1.0's with the record-number patch, the SRAM
+clock-gate patch and then ``compact/sram128_rtl.patch``, which makes
+``ssba_sram`` instantiate the new macro with address bits [6:0]. Ports,
+pipeline, pass schedule (1,647 cycles per SSB at N = 4), modes, clock gates
+and the eight scan chains are those of release 2.1, cycle for cycle.
+
+===================  ======================  ======================
+item                 ``fakeram_256x64``      ``fakeram7_128x64``
+===================  ======================  ======================
+words x bits         256 x 64                128 x 64
+outline              16.72 x 42.0 um         16.72 x 21.6 um
+address              ``addr_in[7:0]``        ``addr_in[6:0]``
+signal pins          139 on M4, west edge,   138 on M4, west edge,
+                     0.288 um pitch          0.144 um pitch
+===================  ======================  ======================
+
+The two Liberty views hold the same access time, setup and hold, pin
+capacitance, energy per edge and leakage. Both are typical only, so the
+new macro's arcs keep the 10% derate.
+
+The store's word address never exceeds 99, because every read and write
+address counts within one slot's 100 words, and the wrapper's bit 7 is a
+constant zero. The project's behavioural model of the macro
+(``compact/fakeram7_128x64_model.sv``) writes plainly, registers its read
+data and reports every enabled access at word 100 or above as an error, so
+every RTL and netlist run checks the range that the store relies on. The
+check leaves out the first three edges of the macro's clock, while reset
+reaches the store's enable registers, and is off in the project's scan
+shift simulation, where the scanned state drives the enables.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the derivative's own synthesized netlist at 941 ps
+(8,488 um2 of standard cells, 62,928 cells) and the SRAMs' 2,889 um2 at
+release 1.0's 54% starting utilization and 1.4:1, with release 1.0's core
+margin (run compact-trial):
+
+================  ===========================
+core              171.720 x 123.120 um
+die               176.040 x 127.440 um
+die area          22,434.5 um2 (goal 22,900)
+utilization       53.81%
+aspect            1.395
+================  ===========================
+
+The plan of release 1.0 stands: one SRAM row flush with the north core
+edge, four pairs with bank 2s mirrored and bank 2s+1 unrotated facing a
+shared channel free of standard cells, slot 0 westmost, ``re_*`` on the
+west edge, ``res_*`` on the east edge and scan on the south edge in release
+1.0's order. Each channel carries 274 signal nets and two SRAM clocks in
+21.6 um of height. A global route on the trial placement left no overflow
+on any layer with 8 um channels, so the channels keep release 1.0's width
+(8.046 um in whole sites) and the row is 165.94 um long. The densest 10 um
+placement window is 61.9% as the placement stage counts it, with its tap
+cells, and 60.5% in the floorplan check, which leaves them out, under the
+65% limit. The pins are at new positions, so the block is not a drop-in
+for release 1.0.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macro charges the same energy per clock edge as the 256-word one, and
+one gate per bank runs its clock in 13.1% of cycles as in release 2.1.
+The workload power at TT must be at most 40.0 mW, an estimate on the SRAM's
+view; the plan estimated about 37 mW. Sign-off's ``power`` gives
+35.43 mW on the bench's workload at TT, 13.41 mW of it the SRAMs, 3.41 mW
+the clock and 1.10 mW leakage (run compact-1). The supply mesh keeps
+release 1.0's pitch and layers, laid out anew for the outline (16 VDD and
+16 VSS straps on M9 at 10.8 um), with the SRAMs' M4 supply pins joined to
+it. The static IR drop, with each SRAM at its Liberty power plus 1.2 mW and
+ideal supplies on the M9 pins, is 0.86% on VDD and 0.77% on VSS against
+the 1.5% per rail (sign-off ``ir``, run compact-1). Both figures rest on
+the SRAM's typical-only view and are estimates.
+
+Figures of run compact-1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup slack at SS +15.3 ps and hold slack at FF +9.8 ps on the extracted
+parasitics, 28 ps and 8 ps uncertainty and 5% OCV; insertion at SS 180.2
+to 203.6 ps to every flop and SRAM clock pin; port registers within 9.6 ps
+of the mean arrival; SLVT 6.5% and RVT 73.5% after the leakage recovery,
+which takes the standard cells' leakage at TT 25 C from 88.2 to 61.6 uW;
+1,647 cycles per SSB. The run record is ``runs/compact_signoff.rst``.
