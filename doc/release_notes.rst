@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds ``ssba_compact``, a derivative for a chip that places two
+analyzers and wants the smallest block. It is release 2.1's function at
+941 ps, release 1.0's RTL with the record-number patch, the SRAM clock-gate
+patch and ``compact/sram128_rtl.patch``, which puts the kit's
+``fakeram7_128x64`` behind ``ssba_sram`` with address bits [6:0]. The store
+uses 100 words of each bank, and the new macro holds them in half the
+height with the same Liberty arcs, energy and leakage (specification,
+"Derivative with 128-word SRAMs (release 3.0)"). The configurations of
+releases 1.0 to 2.1 are unchanged.
+
+* Outline. Laid out anew at release 1.0's 54% starting utilization and
+  1.4:1 from its own synthesized netlist (62,928 cells, 8,488 um2 of
+  standard cells): die 176.040 x 127.440 um, 22,434.5 um2 against the goal
+  of 22,900 um2 and release 1.0's 27,438 um2. The SRAM row is flush with
+  the north edge in four facing pairs with 8 um channels, which a global
+  route on the trial placement left without overflow; the densest placed
+  10 um window is 61.9% (run compact-trial). The ports, budgets, pin sides
+  and order are release 1.0's, at new positions, so it is not a drop-in
+  (integration notes, "Release 3.0").
+* Results (run compact-1): SIGNOFF PASS with ``lock`` and ``goals`` judged;
+  setup +15.3 ps at SS, hold +9.8 ps at FF, 1,647 cycles per SSB, workload
+  power 35.4 mW at TT against the goal of 40.0 mW and static IR drop 0.86%
+  (both estimates), insertion at most 203.6 ps, SLVT 6.5% and RVT 73.5%,
+  standard-cell leakage at TT 25 C 88.2 uW before and 61.6 uW after the
+  recovery.
+* SRAM model. ``compact/fakeram7_128x64_model.sv`` writes plainly,
+  registers its read data and reports every enabled access at word 100 or
+  above (review C1). The locked bench passes on it unchanged, on the RTL
+  and both netlists; ``make compact-model-selftest`` catches a faulty copy
+  that reads word 100 (``tests/cases/compact/read_word_100.patch``).
+* Flow. The derivative runs release 1.0's stage scripts with its own
+  settings, read last by the flow's settings when ``SETTINGS`` names
+  ``compact/settings.tcl``, and the synthesis script names the SRAM's LEF
+  by ``SYNTH_MACRO``. Without them nothing changes: release-1, eco1-1 and
+  fast-2 rebuild to their final DEFs.
+* Checks. ``make compact-own-checks`` runs release 1.0's own checks with
+  the derivative's model, Liberty view and settings, the floorplan check
+  against its own outline, the window check on the placed DEF and the SRAM
+  clock check with the new macro. ``make signoff`` and ``make handoff``
+  now cover all four configurations, and CI runs the derivative's bench
+  group, flow through placement, placed equivalence, early sign-off and
+  placed floorplan checks; ``.ci/run`` took 323 s (run ci-3.0).
+
 Release 2.1.1
 -------------
 

@@ -128,3 +128,63 @@ still runs its eight cases on the full placed DEF, because each of them
 (outline, pins, SRAMs, chains and density windows) needs the whole layout.
 The ``ci-flow`` and ``fast-ci-flow`` recipes are alike line for line and
 were left as two targets.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the derivative's legs beside the others: its bench group
+on the triply patched RTL with its SRAM model (``compact-bench-signoff``),
+synthesis at 941 ps through placement with the placed-design checks
+(``compact-ci-flow``), the equivalence of its placed netlist
+(``compact-placed-equiv``), its early sign-off (``compact-early``) and its
+placed floorplan checks with their selftests
+(``compact-placed-floorplan-check``). ``CI_JOBS`` stays at six.
+
+Run ci-3.0 was ``.ci/run`` on a clean clone of commit 0509e81 with an
+empty ``HOME``, alone on the machine (15 cores), timed from
+``build/ci_times.txt``. It passed in 323 s (``real`` of the whole
+``.ci/run``). The machine is not the one of ci-after, which was shut down
+before this session, so the two runs are not compared step for step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (run ci-3.0)
+     - start (s)
+     - took (s)
+   * - ``ssba`` lock, design, bench, coverage, mutants
+     - 0
+     - 319
+   * - ``ssba`` early sign-off
+     - 54
+     - 171
+   * - ``ssba_fast`` early sign-off
+     - 60
+     - 166
+   * - ``ssba_compact`` lock, design, bench
+     - 24
+     - 21
+   * - ``ssba_compact`` synthesis
+     - 27
+     - 13
+   * - ``ssba_compact`` floorplan, scan swap, grid, placement
+     - 39
+     - 25
+   * - ``ssba_compact`` placed-design check
+     - 91
+     - 2
+   * - ``ssba_compact`` early sign-off
+     - 93
+     - 164
+   * - ``ssba_compact`` placed floorplan checks and selftests
+     - 101
+     - 85
+   * - ``ssba_compact`` equivalence of the placed netlist
+     - 172
+     - 40
+   * - whole ``.ci/run``
+     - 0
+     - 323
+
+The mutants group of ``ssba`` still holds the run (319 s of the 319 s
+from the first recipe to the last); the derivative's legs end by 257 s.

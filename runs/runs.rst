@@ -294,3 +294,13 @@ and later are of the two-lane RTL.
      - 0 router, 0 DRC
      - 9,502
      - ``compact_signoff.rst``
+   * - ci-3.0
+     - 0509e81
+     - CI, through placement, with the derivative's legs
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
+     - ``ci_time.rst``
