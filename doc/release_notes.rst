@@ -4,7 +4,8 @@ Release notes
 Release 3.0
 -----------
 
-Release 3.0 adds ``ssba_compact``, a derivative for a chip that places two
+Release 3.0 is commit 64d8a6a, and the commits after it add documents.
+It adds ``ssba_compact``, a derivative for a chip that places two
 analyzers and wants the smallest block. It is release 2.1's function at
 941 ps, release 1.0's RTL with the record-number patch, the SRAM clock-gate
 patch and ``compact/sram128_rtl.patch``, which puts the kit's
@@ -46,6 +47,16 @@ releases 1.0 to 2.1 are unchanged.
   now cover all four configurations, and CI runs the derivative's bench
   group, flow through placement, placed equivalence, early sign-off and
   placed floorplan checks; ``.ci/run`` took 323 s (run ci-3.0).
+
+The release run release-3.0 (``make signoff SIGNOFF_ARGS="--release -j
+8"`` on commit 64d8a6a from an empty ``build/``) gave SIGNOFF PASS for
+``ssba`` (29 checks), ``ssba_eco1`` (30), ``ssba_fast`` (30) and
+``ssba_compact`` (29) with ``lock``, ``goals`` and ``record`` judged for
+all four and ``frozen`` for the ECO and the grade, and the own checks
+passed on all four (112 minutes). The final DEFs equal release-1's,
+eco1-1's, fast-2's and compact-1's (32680c0c..., 37490438..., 520ecf9a...,
+cb88e8b6...), and ``make handoff handoff-selftest model-accuracy`` then
+passed for all four. Run record "Release run release-3.0".
 
 Release 2.1.1
 -------------

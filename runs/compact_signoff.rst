@@ -80,7 +80,11 @@ Worst paths by class
 
 Worst setup slack at SS in ps (``make compact-classes``): "placed" with
 ideal clocks, "tree" with the propagated tree, "final" on the extracted
-parasitics after the leakage recovery.
+parasitics after the leakage recovery. The class script is the grade's,
+copied into the build folder with the 128-word macro's name and the path
+of the settings; make stops when the copy differs in other than those two
+lines, which it did on a trial copy of the grade's script with one more
+line naming the 256-word macro (``3 lines changed, 2 expected``).
 
 =======================  ========  ========  ========
 class                    placed    tree      final

@@ -304,3 +304,14 @@ and later are of the two-lane RTL.
      - not run
      - not judged
      - ``ci_time.rst``
+   * - release-3.0
+     - 64d8a6a
+     - sign-off of all four, ``--release``, own checks and views
+     - +22.5 (``ssba``), +21.7 (``ssba_eco1``), +20.6 (``ssba_fast``),
+       +15.3 (``ssba_compact``)
+     - 0
+     - +8.3 ps (FF, ``ssba``), +9.8 ps (FF, ``ssba_compact``)
+     - as release-1, eco1-1, fast-2 and compact-1
+     - 0 router, 0 DRC
+     - 9,476, 9,492, 9,795, 9,502
+     - ``release_3_0.rst``
