@@ -288,12 +288,15 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk``. The chip must
 synchronise it to the block's clock and hold it low for at least 4 cycles.
-It has the shared input budget of 470 ps. While ``rst_n`` is low, and for
-two edges after it is first sampled high, ``re_tready`` and ``res_tvalid``
-are low. A reset drops the SSB being ingested, any SSB being measured and
-every filled slot, and it cuts off a record half sent. The result DMA must
-therefore be reset with the block. The SRAM contents are not cleared, and
-they are rewritten before they are read.
+It has the shared input budget of 470 ps. ``re_tready`` and ``res_tvalid``
+are cleared at edge 2 of a reset (edge 1 is the first edge that samples
+``rst_n`` low), so each stream can still transfer a beat at edges 1 and 2;
+the interface document, section "Reset", gives what becomes of that beat,
+each edge and the time between resets. A reset drops the SSB being
+ingested, any SSB being measured and every filled slot, and it cuts off a
+record half sent. The result DMA must therefore be reset with the block.
+The SRAM contents are not cleared, and they are rewritten before they are
+read.
 
 Port budgets and timing views
 -----------------------------

@@ -55,8 +55,8 @@ bits       field                  use
 
 ``re_tready`` is low:
 
-* while ``rst_n`` is low, and until the second clock edge after the first
-  edge that samples ``rst_n`` high;
+* from edge 2 of a reset (see "Reset") until the second clock edge after
+  the first edge that samples ``rst_n`` high;
 * in the cycle after each accepted data beat of beats 14 to 45 and 134 to 165
   (the PSS and SSS spans, which write two words a beat into one bank);
 * while no slot is free and the ingest is waiting for a configuration beat.
@@ -94,7 +94,9 @@ removes: REs whose phase rises by 2 pi dt df per subcarrier and by 2 pi f T_s
 per symbol give tau = 2^24 dt df and nu = 2^24 f T_s, with df the subcarrier
 spacing and T_s the symbol period including the cyclic prefix. At N = 1 the
 EVM is measured before any correction (tau = nu = 0 in the residual pass),
-so it includes the timing and frequency error.
+so it includes the timing and frequency error. nu is measured for
+\|nu\| < 2^22 (a quarter turn per symbol); a larger frequency offset aliases
+by half a turn per symbol.
 
 The record number is 0 in the first record after reset and one more in each
 later record, wrapping from 65,535 to 0. It advances on the transfer of a
@@ -107,7 +109,8 @@ is held until ``res_tready`` takes it. ``res_tready`` may stay low for any
 time: the next SSB's passes start only once the report unit has taken the
 previous record into its buffer, finished results wait in the sequencer, and
 ``re_tready`` falls once all four slots hold data. A slot is freed after its
-last read, so six SSBs are taken before ``re_tready`` falls.
+last read, so six SSBs are taken before ``re_tready`` falls, or seven when
+the stall is on a record's last beat, which has already left the buffer.
 
 Conflicts and their outcomes
 ----------------------------
@@ -133,7 +136,8 @@ data beat without a configuration      discarded up to and including ``re_tlast`
 configuration beat without data        the next configuration beat replaces it (the drop
 (another configuration follows)        count rises)
 iteration count 0, or 5 to 7           taken as 1, or as 4; the record reports it
-``res_tready`` low for long            records wait in order: one in the report
+``res_tready`` low for long            records wait in order: a record's last beat in
+                                       the output register, one record in the report
                                        buffer, one in the sequencer and four SSBs in
                                        the slots; then ``re_tready`` falls
 record waiting under back-pressure     it keeps its record number, which advances only
@@ -167,7 +171,15 @@ number. It does not clear the SRAM contents, which are rewritten before they
 are read.
 
 The edges of a reset are counted from edge 1, the first rising edge that
-samples ``rst_n`` low. At the result stream the block behaves as follows:
+samples ``rst_n`` low. ``rst_n`` may fall again at any edge after a release;
+each low period of at least 4 cycles is a full reset, with edges 1 and 2 as
+below.
+
+At the RE stream, ``re_tready`` works normally at edge 1 and is cleared at
+edge 2. A beat on the stream is therefore taken at edge 1 or edge 2 if
+``re_tready`` is high there, and it is lost with the SSB it belongs to.
+
+At the result stream the block behaves as follows:
 
 * The output register works normally at edge 1 and is cleared at edge 2.
   A beat on the stream is therefore taken at edge 1 or edge 2 if

@@ -15,9 +15,9 @@ Low-Cost Output Response Analyzer for the Built-in-Self-Test Sigma-Delta
 Modulator Based on the Controlled Sine Wave Fitting Method" (Sections II and
 III): one pass fits the gain against an ideal reference, and the next pass
 accumulates the residual power through the same accumulators. The host takes
-the ratio. The sequences follow 3GPP TS 38.211 (Section 7.4.2 for PSS, SSS and
-the PBCH DMRS, Section 7.4.3 for the SS/PBCH block layout and Section 5.2.1
-for the Gold sequence).
+the ratio. The sequences follow 3GPP TS 38.211 (Section 7.4.2 for PSS and
+SSS, Section 7.4.1.4.1 for the PBCH DMRS, Section 7.4.3 for the SS/PBCH block
+layout and Section 5.2.1 for the Gold sequence).
 
 Ports, the configuration beat, the record and the behaviour at every
 conflict are in the "SSB beam analyzer interface" document. This
@@ -137,8 +137,8 @@ included.
 Reference sequences
 -------------------
 
-All sequences are those of TS 38.211, Section 7.4.2, with N_ID = 3 N_ID1 +
-N_ID2:
+All sequences are those of TS 38.211, the PSS and SSS of Section 7.4.2 and
+the PBCH DMRS of Section 7.4.1.4.1, with N_ID = 3 N_ID1 + N_ID2:
 
 * PSS: d(n) = 1 - 2x(m), m = (n + 43 N_ID2) mod 127, x(i+7) = (x(i+4) + x(i))
   mod 2, x(6..0) = 1110110.
@@ -389,16 +389,19 @@ Throughput
 Per SSB at two lanes, with about 19 cycles of drain, sum and gain between a
 fit and a residual pass (reads per pass in parentheses):
 
-======================================================  ===========
+======================================================  ====================
 step                                                    cycles
-======================================================  ===========
+======================================================  ====================
 set-up of the reference generator                       6
 iteration 1: fit (128), drain and gain, residual (128)  275
 search (72), drain and scoring                          92
 iterations 2 to N: fit (200), drain, residual (200)     419 each
-final drain and record hand-over                        17
-total at N = 4                                          1,647
-======================================================  ===========
+final drain and record hand-over                        17; 4 at N = 1
+total at N = 1, 2, 3 and 4                              377, 809, 1,228, 1,647
+======================================================  ====================
+
+At N = 1 the search is the last pass, and its drain ends with the record
+taken, so only the 4 cycles of the hand-over follow it.
 
 The CORDIC's 75 cycles for iteration 1 hide inside the 128-cycle residual
 pass. The bench's workload run also fails when the period exceeds this
@@ -406,7 +409,7 @@ schedule, since a late turnaround can leave every record right and the goal
 met.
 
 The next SSB's passes start once the report unit has taken the previous
-record, so the steady-state period at N = 4 is the above while ingest keeps
+record, so the steady-state period is the above total while ingest keeps
 up (305 cycles). The goal is at most 2,000 cycles per SSB at two lanes,
 measured by the bench's workload run as ``FIGURE ssb_cycles
 N``: the mean cycles between consecutive record starts over the steady part
@@ -490,9 +493,11 @@ cycles of ``rst_n`` low:
 * edge 3 clears every control register, gated ones included;
 * edge 4 is margin for the reset-leaf fan-out.
 
-No pipeline needs flushing, since every valid bit is reset directly. While
-``rst_n`` is low and for two edges after it rises, ``re_tready`` and
-``res_tvalid`` stay low. Reset ends the SSB being ingested and any being
+No pipeline needs flushing, since every valid bit is reset directly.
+``re_tready`` is low from edge 2 until the second edge after ``rst_n`` is
+first sampled high, and ``res_tvalid`` from edge 2 until the first record
+after the reset, so a beat can still be taken at edges 1 and 2 (the interface
+document, section "Reset"). Reset ends the SSB being ingested and any being
 measured: their data are lost, every slot is free, and a record half sent is
 cut off (the result DMA is reset with the block).
 
